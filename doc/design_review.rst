@@ -1,0 +1,151 @@
+.. ----------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their cover
+.. ----------------------------------------------------------------
+
+=========================
+Ymir-HZB design review
+=========================
+
+1 Method
+========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second reading of the plan added cases S1 to S4. Each fault below
+gives its failing case, the fix now in the specification and the test or run
+that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+
+2 Findings
+==========
+
+The table below lists every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Metadata at an address that answers DECERR: the failed fill allocated
+       no line, so the replay missed for ever and the command never completed.
+     - serious
+     - A failed fill allocates its line with the error flag set. Its tiles
+       take (+0, 1.0) with no depth read and the command reports a read error.
+     - ``backpressure``: every fill DECERR in one command, single SLVERR on a
+       prefetch fill, a demand fill and the last line
+   * - R2
+     - A core reset with an AW accepted and its W not: the L2 paired the next
+       command's W with the old AW.
+     - serious
+     - ``core_rst_n`` also resets the L2 slice's AXI4 port and the ROP link's
+       far side (integration notes, section 2). The bench's L2 and ROP models
+       reset with it.
+     - ``reset_core``
+   * - R3
+     - A descriptor taken on the edge where ``core_rst_n`` falls was lost, and
+       flip-flops behind a closed clock gate missed the synchronous reset.
+     - moderate
+     - Both sides of every core link reset together. Every clock-gate enable
+       is forced on in reset.
+     - ``reset_core``, ``reset_both``; four-state simulation after reset
+   * - R4
+     - A ready input registered at its pin let one AW be accepted twice.
+     - serious
+     - Each ready input drives its channel's output register in the same
+       cycle. All other inputs are registered at the pin.
+     - ``backpressure`` with ready patterns 1,1,0 and 1,0,1 and the AXI4
+       checker; ``workload`` plane figure
+   * - R5
+     - A fill wrote all four line banks in the cycle in which a lookup read one
+       of them.
+     - serious
+     - A fill takes an issue slot and writes tags and banks in that slot's own
+       cycles (plan, 5.2).
+     - ``conflict``
+   * - R6
+     - The kit's memory views OR a write into the old word, so a refilled tag
+       never hits again.
+     - serious
+     - The project's own macro models replace the word. No word is read
+       before it was written in the same command.
+     - ``conflict`` (every way refilled), ``edges`` (three or more block rows)
+   * - R7
+     - 128 tiles in flight covered only 126 cycles of read latency.
+     - serious
+     - The worst-case read latency is 480 cycles. The tile queue holds 512
+       tiles and ID 0 keeps 512 reads outstanding.
+     - ``workload`` at 480 cycles, plane figure at least 980
+   * - R8
+     - A level-3 line cut by the surface edge blocked the next block row.
+     - serious
+     - Levels are stored in emission order and a line is written once its last
+       place is filled, or at the end of the command.
+     - ``edges`` at 1920x1080 pixels and 70 x 37 tiles
+   * - R9
+     - Times 8 as an exponent add broke zero, subnormals and overflow.
+     - moderate
+     - A true multiply by 8 (plan, 2.4).
+     - ``plane`` with the listed gradient values
+   * - R10
+     - 4096 tiles did not fit 12 bits, and large surfaces wrapped the address.
+     - moderate
+     - Sizes are stored minus one. A range past 2^32 is rejected (plan, 4).
+     - ``edges``: 1, 63, 65, 4095, 4096 tiles wide, overflowing descriptors
+   * - R11
+     - One sticky error bit was shared by overlapping commands.
+     - moderate
+     - Each command slot keeps its own error bits.
+     - ``back2back``
+   * - R12
+     - Port registers spread along the 440 um south edge must all lie within
+       30 ps of the mean clock arrival.
+     - serious
+     - Port registers are ungated and sit on balanced branches of a trunk
+       along the strip (plan, section 8).
+     - sign-off clocks and port checks on the routed layout (open)
+   * - R13
+     - A 20-bit tag compare takes 120 to 160 ps at SS, not 90.
+     - moderate
+     - The budget carries 150 ps (plan, section 7).
+     - tag-to-bank-address path reported at placement
+   * - R14
+     - Interleaving the read-data halves spread the plane sector over the
+       whole strip.
+     - moderate
+     - ``axi_rdata`` runs in bit order along the south edge, with the
+       evaluators over the low half.
+     - floorplan check in CI (pin order)
+   * - S1
+     - AXI writes stall for 600 cycles, the tile queue fills and two metadata
+       fills return ahead of the next depth beat. With fills waiting for a
+       free lookup slot the block hangs.
+     - serious
+     - A lookup issues only with its tile-queue entry and read request
+       reserved, so the lookup pipeline never stops, and a waiting fill takes
+       the next issue slot without a credit (plan, 5.2).
+     - ``conflict`` with the write stall and fills ahead of depth beats
+   * - S2
+     - The plan gave two opposite rules for a failed fill, one of which hangs.
+     - serious
+     - One rule remains: the line is allocated with its error flag.
+     - ``backpressure`` (persistent and single fill errors)
+   * - S3
+     - The ring has no back-pressure, so a response could meet a passing
+       packet.
+     - moderate
+     - Only one access may be outstanding on the whole ring (interface, 4;
+       integration notes, 4).
+     - ``ring``: the bench's ring master checks it
+   * - S4
+     - A core reset during a register read could clear the read data just
+       before the ring took it, and the ring returned it as good.
+     - serious
+     - The crossing's payload registers are not reset and load only on their
+       own enable. The ring answers ERROR once it sees the core reset
+       (plan, 3.2).
+     - ``reset_core`` (ring access through the core reset), ``reset_ring``

@@ -1,0 +1,98 @@
+.. ----------------------------------------------------------------
+.. integration.rst  Chip integration notes for Ymir-HZB
+.. ----------------------------------------------------------------
+
+==============================
+Ymir-HZB integration notes
+==============================
+
+1 Placement in the partition
+============================
+
+Ymir-HZB is a hard block of 6:1 outline placed between the L2 slice to the
+south and the ROP to the north. The AXI4 pins lie on the south edge, the ROP
+link on the north edge, the clocks, resets, ring input and scan inputs on the
+west edge and the ring output and scan outputs on the east edge. The chip
+carries eight copies, one in each memory partition, chained on one register
+ring.
+
+2 Resets
+========
+
+``core_rst_n`` is the partition reset. It must also reset the L2 slice's AXI4
+port that faces the block and the far side of the ROP link, because no AXI4
+or ROP transaction survives it: an AW, W or read that was in flight when the
+reset fell is forgotten by the block. Both resets are asserted
+asynchronously, released synchronously inside the block, and must be held
+low for at least 16 ns with both clocks running (40 ns in scan shift).
+``ring_rst_n`` may be asserted alone, and the core then goes on building.
+
+3 AXI4
+======
+
+3.1 Fixed signals
+-----------------
+
+The following AXI4 signals are constant and are not ports of the block. The
+L2 slice's port must take them as tie-offs.
+
+============== ========== ================================================
+Signal         Value      Reason
+============== ========== ================================================
+AWID           0          every write uses ID 0
+AWLEN          0          every write is one 64-byte beat
+AWSIZE         6          64 bytes
+AWBURST        1 (INCR)
+AWLOCK         0
+AWCACHE        0x3        normal, bufferable, modifiable
+AWPROT         0
+AWQOS          0
+WLAST          1          single-beat bursts
+ARBURST        1 (INCR)
+ARLOCK         0
+ARCACHE        0x3
+ARPROT         0
+ARQOS          0
+============== ========== ================================================
+
+The block does not take BID or RLAST: it uses one write ID and counts the
+beats of each read burst itself.
+
+3.2 IDs and outstanding transactions
+------------------------------------
+
+The L2 slice must accept the outstanding counts below and return read data
+in order within each ID.
+
+===================== ====== ========================= ===================
+Traffic               ID     Outstanding at most       Burst
+===================== ====== ========================= ===================
+Depth sectors         0      512 reads (with raw)      32 bytes, 1 beat
+Raw depth tiles       0      512 reads (with sectors)  64 bytes, 4 beats
+Metadata fills        1      8 reads                   64 bytes, 1 beat
+Pyramid lines         0      32 writes                 64 bytes, 1 beat
+===================== ====== ========================= ===================
+
+The block sustains one clear or plane tile a cycle up to a read latency of
+480 core cycles, the specification's worst case for an L2 miss to GDDR6.
+Longer latencies are handled correctly at a lower rate.
+
+4 Register ring
+===============
+
+The block is one node of the chip's register ring. Only one access may be
+outstanding on the whole ring: the ring master sends a request only after the
+response to the previous one has returned, or after a ring reset. A node
+cannot hold back its input, so a second outstanding access can lose a packet.
+The HOP field of a request selects the node (interface specification,
+section 4).
+
+5 Pin order
+===========
+
+The pin order along each edge is written by the floorplan script
+(``flow/floorplan.py``) and reported with the layout. ``axi_rdata`` runs in
+bit order from west to east along the south edge, with bit k of
+``axi_wdata`` beside bit k of ``axi_rdata``. The AXI4 channel controls sit in
+the middle of the south edge, and the ROP link pins along the north edge in
+descriptor bit order.

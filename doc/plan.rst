@@ -1,0 +1,377 @@
+.. ----------------------------------------------------------------
+.. plan.rst  Ymir-HZB specification, floorplan and clocking
+.. ----------------------------------------------------------------
+
+==============================
+Ymir-HZB block specification
+==============================
+
+1 Design
+========
+
+Ymir-HZB builds the min/max depth pyramid of a D32F depth surface for one
+memory partition. The ROP sends a 128-bit build command once a depth pass
+resolves. The block walks the surface's 8x8-pixel tiles, classifies each tile
+from its 4-bit metadata state, computes each tile's depth range, folds the
+ranges into parents up to 512x512 pixels and writes the pyramid to the L2
+slice over AXI4. It sits between the L2 slice to the south and the ROP to the
+north, and the chip carries eight copies.
+
+The block is one flat level, ``ymir_hzb``, in ASAP7. Ports, registers and the
+ring protocol are given in the interface specification. The rest of this
+document gives the function exactly enough to build the reference model
+(``model/hzb_model.py``) from it, then the implementation plan.
+
+2 Function
+==========
+
+2.1 Surface and walk order
+--------------------------
+
+A surface of W x H tiles (WIDTH + 1 and HEIGHT + 1 of the descriptor) is cut
+into blocks of 8 x 8 tiles (64 x 64 pixels). There are BX = ceil(W / 8)
+blocks across and BY = ceil(H / 8) down, NB = BX * BY in all. Blocks are
+numbered in raster order, b = by * BX + bx.
+
+The walker visits the blocks in raster order and the 64 tile positions of
+each block in Morton order. Position m (0 to 63) of block (bx, by) is the tile
+
+* tx = 8 bx + (m[4] m[2] m[0]) and
+* ty = 8 by + (m[5] m[3] m[1]),
+
+so the x bits of m are the even ones. A position with tx >= W or ty >= H is
+absent. Absent positions are walked like tiles, take one issue slot, and make
+no read. The walk of one block therefore takes at least 64 cycles. The
+sequence number of a position is s = 64 b + m.
+
+2.2 Memory layouts
+------------------
+
+All three surfaces are block-linear. The addresses below are byte addresses.
+
+=============== ============================================= =========================
+Surface         Address                                       Size
+=============== ============================================= =========================
+Depth tile      DEPTH * 4096 + 256 s                          256 NB * 64
+Metadata line   META * 64 + 64 floor(b / 2)                   64 ceil(NB / 2)
+Pyramid node    PYR * 4096 + OFF(L) + 8 i                     OFF(7)
+=============== ============================================= =========================
+
+A depth tile holds its 64 pixels as FP32 words in row-major order, so pixel
+(x, y) of the tile is at byte 4 (8 y + x). A tile's first 32-byte sector
+holds its planes when it is compressed:
+
+===== ======================================
+Bytes Content
+===== ======================================
+0     Plane A anchor z0 (FP32)
+4     Plane A gradient gx (FP32, per pixel)
+8     Plane A gradient gy (FP32, per pixel)
+12    Plane B anchor z0
+16    Plane B gradient gx
+20    Plane B gradient gy
+24    Unused
+===== ======================================
+
+A metadata line of 64 bytes holds the states of blocks 2k and 2k + 1. The
+state of position m of block b is nibble n = 64 (b mod 2) + m of its line,
+which is bits 3:0 of byte n / 2 for even n and bits 7:4 for odd n. A state of
+0 is clear, 1 one plane, 2 two planes and every other value raw.
+
+2.3 Tile ranges
+---------------
+
+Each present tile gets a range (lo, hi) of two FP32 values, always inside
+[+0, 1].
+
+============================ ==========================================================
+Tile                         Range
+============================ ==========================================================
+Clear                        lo = CLAMPLO(CLEAR), hi = CLAMPHI(CLEAR)
+One plane                    the plane's bounds (2.4)
+Two planes                   lo = min of the planes' lo, hi = max of their hi
+Raw                          the reducer's bounds (2.5)
+Read error on any beat       (+0, 1.0)
+Line with its error flag     (+0, 1.0), with no depth read
+============================ ==========================================================
+
+CLAMPLO(x) is +0 for a NaN, for x <= 0 and for -0, 1.0 for x >= 1.0 and x
+otherwise. CLAMPHI(x) is 1.0 for a NaN and otherwise the same as CLAMPLO.
+Within [+0, 1] the order of the FP32 values is the order of their bit
+patterns, so all later folds compare bit patterns.
+
+2.4 Plane bounds
+----------------
+
+All arithmetic is IEEE 754 binary32 with subnormals kept (no flush to zero).
+
+1. TIMES8(g) is the exact product 8 g. A zero keeps its sign, a subnormal is
+   scaled exactly (and may become normal), a result too large for binary32 is
+   an infinity of g's sign, an infinity stays as it is and a NaN passes
+   unchanged.
+2. NEG(x) is x when x is a NaN or x < 0, otherwise +0. POS(x) is x when x is
+   a NaN or x > 0, otherwise +0. So NEG(-0) = POS(-0) = +0.
+3. lo = CLAMPLO(RD(RD(z0 + NEG(TIMES8(gx))) + NEG(TIMES8(gy)))).
+4. hi = CLAMPHI(RU(RU(z0 + POS(TIMES8(gx))) + POS(TIMES8(gy)))).
+
+RD and RU are additions rounded toward minus and plus infinity. The usual
+IEEE rules apply. An exact zero sum of operands of opposite sign is -0
+under RD and +0 under RU, while two zeros of one sign keep it. A positive
+overflow gives the largest finite value under RD and plus infinity under RU,
+and a negative overflow minus infinity under RD and the most negative finite
+value under RU. A sum of opposite infinities is a NaN and any NaN operand
+gives a NaN. The NaN that
+the adders produce is the quiet NaN 0x7FC00000, and a NaN operand passes
+with its quiet bit set. Both lead to the same clamp, so the payload is not
+visible at the outputs.
+
+2.5 Raw tile bounds
+-------------------
+
+A raw tile's 64 words are compared as ordered keys. The key of a word w is
+w XOR 0x80000000 for a positive sign and NOT w for a negative sign, so -0
+orders below +0, a negative NaN below minus infinity and a positive NaN
+above plus infinity. lo = CLAMPLO(the word of the least key) and
+hi = CLAMPHI(the word of the greatest key).
+
+2.6 Pyramid levels
+------------------
+
+Level 0 holds one node for each tile position. A node of level L >= 1 covers
+2 x 2 nodes of level L - 1, so level L covers 8 * 2^L pixels square, up to
+level 6 at 512 x 512. A node is the 64-bit pair (lo, hi) with lo in bits 31:0
+and hi in bits 63:32, stored little-endian. A node's range is the fold of its
+present children: lo the least lo and hi the greatest hi. A node with no
+present child is absent. Nodes of levels 3 to 6 are never absent.
+
+Each level is stored in the order in which the block emits it:
+
+===== ================================ ============================== ================
+Level Index i of a node                Nodes                          Order
+===== ================================ ============================== ================
+0     64 b + m                         64 NB                          block-linear, Morton
+1     16 b + floor(m / 4)              16 NB                          block-linear, Morton
+2     4 b + floor(m / 16)              4 NB                           block-linear, Morton
+3     BX y + x (x = bx, y = by)        NB                             raster
+4..6  W(L) y + x                       W(L) H(L)                      raster
+===== ================================ ============================== ================
+
+For L >= 3, W(L) = ceil(BX / 2^(L-3)) and H(L) = ceil(BY / 2^(L-3)), and node
+(x, y) of level L covers the level-3 nodes with x' in [2^(L-3) x, 2^(L-3) x +
+2^(L-3) - 1] and y' likewise, as far as they exist. The level offsets are
+OFF(0) = 0 and OFF(L + 1) = OFF(L) + 64 ceil(8 N(L) / 64), with N(L) the node
+count of level L. OFF(7) is the size of the pyramid.
+
+2.7 Pyramid writes
+------------------
+
+The block writes each 64-byte line of a level once, as a single-beat burst
+(AWLEN 0, AWSIZE 6). A line holds eight nodes. Its strobes enable the eight
+bytes of every present node and disable absent nodes and node places beyond
+the level's last node. Lines are written in each level's order, and a line is
+written as soon as its last node place is filled or, at the end of the
+command, when it is the level's last line. The order of writes between levels
+is free. Every node place of the pyramid is written exactly once, with its
+strobes, during one command.
+
+2.8 Commands
+------------
+
+A command runs as follows.
+
+1. The descriptor is accepted into a queue of two entries and checked. A
+   rejected descriptor completes with status bit 6 at once, in order after
+   any command ahead of it.
+2. The command's walk starts when the previous command has handed all its
+   lines to the write path. At its start all tag valid bits are cleared,
+   because the ROP rewrites metadata between depth passes.
+3. The metadata lines of the command are read in order on ID 1, at most
+   eight lines ahead of the walker, and every tile reads its state from the
+   cache.
+4. Plane tiles read their first sector (ARSIZE 5, ARLEN 0) and raw tiles
+   their four beats (ARSIZE 6, ARLEN 3) on ID 0. Clear, absent and
+   error-flagged tiles make no read.
+5. The command completes once all its lines are written and every write has
+   received its response.
+
+A fill that returns an error allocates its line with the error flag set, and
+every tile that hits that line takes (+0, 1.0) with no depth read. A depth
+read that returns an error on any beat gives its tile (+0, 1.0). Both set the
+command's read error bit, and a write response with an error sets its write
+error bit. Every read and write carries its command slot, so an error is
+reported by its own command only.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other in every mode.
+
+============ ================= ============== ==================================
+Clock        ``func``          ``shift``      Logic
+============ ================= ============== ==================================
+``core_clk`` 888.8 ps          10 ns          datapath, AXI4, ROP link, registers
+``ring_clk`` 4.0 ns            10 ns          ring node, ring side of the crossing
+============ ================= ============== ==================================
+
+The core clock follows from the partition's memory: 32 pins at 18 Gb/s give
+72 GB/s, one 64-byte beat every 0.889 ns. Both clocks carry 5 ps of hold and
+27 ps of setup uncertainty in both modes. In ``shift`` (``scan_en`` = 1) both
+clocks run at 100 MHz and the scan chains shift. At-speed capture is timed by
+``func``.
+
+3.2 Register crossing
+---------------------
+
+A register access crosses from the ring to the core and back by a four-phase
+handshake. The ring side holds the address, write data and direction in
+registers that no reset clears, raises a request and keeps all of them still
+until the acknowledge returns. The core side samples the request through two
+flip-flops, performs the access in one cycle, loads the read data and the
+error flag into its own unreset registers and raises the acknowledge. The
+ring samples the acknowledge through two flip-flops, takes the read data,
+drops the request and sends the response. The core drops the acknowledge when
+it sees the request low.
+
+Each side also sees the other side's reset through a two-flop synchronizer.
+The ring side abandons a request when it sees the core in reset, and answers
+with ERROR. The core side drops its acknowledge when the request falls, which
+a ring reset causes too. The payload registers load only on their own enable,
+which no reset forces, so a reset of either side never changes data that the
+other side is about to take.
+
+3.3 Reset lengths
+-----------------
+
+Each reset port is asserted asynchronously and released through a two-flop
+synchronizer in its domain. Every other flip-flop resets synchronously, in
+the first clock edge at which the synchronized reset is seen, and every
+clock-gate enable is forced on during reset. The minimum lengths follow from
+the other domain's observation of the reset.
+
+================ ===================================================== ==========
+Reset            Longest requirement                                   Minimum
+================ ===================================================== ==========
+``core_rst_n``   the ring's synchronizer must see it: 2 ring edges     16 ns
+                 plus one edge of margin and one of skew, 4 x 4 ns
+``ring_rst_n``   the ring node itself: 2 synchronizer edges and one     16 ns
+                 edge to reset, with one edge of margin, 4 x 4 ns
+================ ===================================================== ==========
+
+The core's own pipelines need three ``core_clk`` edges (3.6 ns), because all
+flip-flops reset in one edge. In ``shift`` the lengths are 40 ns (four
+edges at 10 ns).
+
+4 Descriptor checks
+===================
+
+With the sizes of 2.2, a descriptor is rejected when
+DEPTH * 4096 + 16384 NB > 2^32, META * 64 + 64 ceil(NB / 2) > 2^32 or
+PYR * 4096 + OFF(7) > 2^32. A range that ends exactly at 2^32 is accepted.
+The largest surface, 4096 x 4096 tiles, has NB = 262144 and a depth range of
+exactly 2^32 bytes.
+
+5 Units and pipeline
+====================
+
+5.1 Units
+---------
+
+The block holds the units below, one module a file.
+
+=================== ================== ==============================================================
+Unit                Module             Function
+=================== ================== ==============================================================
+``u_cmd``           ``hzb_cmd``        descriptor queue, checks, level offsets, slots, completion
+``u_walker``        ``hzb_walker``     walk order, issue credits, metadata prefetch
+``u_cache``         ``hzb_meta_cache`` tags, valid bits, line banks, fills, class
+``u_fetch``         ``hzb_fetch``      depth reads, tile queue, beat steering, common latency
+``u_eval0/1``       ``hzb_plane_eval`` plane bounds, one lane each
+``u_reducer``       ``hzb_reducer``    raw tile bounds
+``u_merge``         ``hzb_merge``      levels 1 to 3 in the block, levels 4 to 6 over the row store
+``u_wcomb``         ``hzb_wcomb``      one open line for each level, strobes, line writes
+``u_axi``           ``hzb_axi``        AXI4 pin registers, read arbitration, R routing, B tracking
+``u_ring``          ``hzb_ring``       ring node and ring side of the crossing
+``u_csr``           ``hzb_csr``        core side of the crossing, registers, counters
+wrappers            ``hzb_sram``,      macros, ICG cells and synchronizers
+                    ``hzb_clock_gate``,
+                    ``hzb_sync``
+=================== ================== ==============================================================
+
+5.2 Lookup pipeline
+-------------------
+
+The lookup pipeline never stalls. The walker issues one tile position a cycle
+while all of the following hold:
+
+* a free entry of the 512-entry tile queue is reserved for it (tile credit),
+* a free entry of the fetch unit's read request queue is reserved for it,
+* the position is absent, or its metadata line has been filled,
+* no fill takes the slot.
+
+A fill that waits in the fill register takes the next slot without a credit.
+
+===== ============================================================================
+Cycle Lookup of a tile                      / Fill in the same slot
+===== ============================================================================
+S0    tag macros read at the set            / tag and error flag written to the victim way
+S1    compare, way select, ``{set, way}``   / all four line banks written at ``{set, victim}``
+      to the line bank of the tile's quarter
+S2    state nibble selected and classified
+S3    class registered and passed to fetch (hit latency 3 cycles, limit 6)
+===== ============================================================================
+
+The tag word holds line address bits 31:12 (20 bits) and the error flag in
+bit 20. The set is line address bits 11:6. Line bank q holds bytes 16q to
+16q + 15 of each line at address ``{set, way}``. The victim is the first
+invalid way of the set, else the set's least recently filled way; lines are
+used in fill order, so this is also the least recently used way.
+
+5.3 Tile queue and reads
+------------------------
+
+Each classified position enters the in-order tile queue with its kind
+(clear, one plane, two planes, raw, absent, error-flagged). Plane and raw
+positions also send a read request, which issues on AR in order. ID 0 keeps
+up to 512 reads outstanding and its data return in order, so the queue's head
+always belongs to the next depth beat. The worst-case L2 read latency is 480
+core cycles (a miss to GDDR6), so 512 entries keep one tile a cycle in flight.
+
+At the head, a clear, absent or error-flagged position leaves at once, a
+plane position with its one beat and a raw position with its fourth beat.
+With two evaluator lanes a two-plane tile leaves in one cycle, with one lane
+in two. All kinds then pass a pipeline of one common latency, so ranges leave
+in walk order.
+
+5.4 Merger and row store
+------------------------
+
+Levels 1 to 3 fold in the block from consecutive children, since Morton
+order keeps siblings together. Levels 4 to 6 fold level-3 nodes over the row
+store: ``u_row0`` holds the level-4 partials (up to 256), ``u_row1`` those of
+level 5 at words 0 to 127 and level 6 at words 128 to 191. The first
+contribution to a node writes its word without a read, a later one reads,
+folds and writes back, and the last one emits the node instead. So the row
+store is never read at a word that the command has not written.
+
+6 Memories
+==========
+
+The ten macros are the kit's fakeram views, each behind ``hzb_sram``.
+
+============================== ===================== ============ ===============================
+Instances                      Macro                 Size (um)    Content
+============================== ===================== ============ ===============================
+``u_cache/u_tag0`` to ``3``    ``fakeram7_64x21``    5.51 x 11.2  tag and error flag, one per way
+``u_cache/u_line0`` to ``3``   ``fakeram_256x128``   16.72 x 84.0 quarter q of every line
+``u_merge/u_row0``, ``u_row1`` ``fakeram_256x64``    16.72 x 42.0 row store partials
+============================== ===================== ============ ===============================
+
+The macros have typical Liberty only, so their timing takes a 10% derate and
+every figure resting on them is an estimate. The kit's Verilog views OR a
+write into the old word and give X after a cycle without a chip enable. The
+project's own models in ``tb/macros/`` replace the word on a write and hold
+the last read, and serve RTL and netlist simulation. The design uses a macro
+output only in the cycle after its read.
