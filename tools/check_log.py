@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# check_log.py  Constraint warnings of a stage turned into errors
+# ----------------------------------------------------------------
+"""Usage: check_log.py synth|layout LOG
+
+Fails where the synthesis or layout log shows a constraint that could
+not be applied or that names nothing, and where a log is missing.
+"""
+
+import re
+import sys
+
+PATTERNS = {
+    # gatesyn: an SDC line that could not run or named nothing
+    "synth": [r"\[SDC-\d+\]", r"ERROR"],
+    # laypnr and OpenSTA: objects not found, empty exceptions, SDC errors
+    "layout": [r"\[WARNING STA-\d+\]", r"\[ERROR", r"^Error:"],
+}
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in PATTERNS:
+        sys.exit(__doc__)
+    kind, path = sys.argv[1:]
+    try:
+        lines = open(path, errors="replace").read().splitlines()
+    except OSError as error:
+        sys.exit("check_log.py: %s" % error)
+    if not lines:
+        sys.exit("check_log.py: %s is empty" % path)
+
+    found = [line for line in lines if any(re.search(p, line) for p in PATTERNS[kind])]
+    for line in found[:30]:
+        print("check_log.py: %s" % line)
+    if found:
+        sys.exit("check_log.py: %d constraint or tool errors in %s" % (len(found), path))
+    print("check_log.py: %s clean" % path)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------
+# tools.mk  Commands of the synthesis, layout, simulation and equivalence tools
+# ----------------------------------------------------------------
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL   ?= laypnr
+SIM_TOOL   ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# ================================================================
+# Synthesis
+# ================================================================
+# tools/synth.tcl reads its settings from the environment
+SYNTHESIZE = TMPDIR=/tmp $(SYNTH_TOOL) tools/synth.tcl
+
+# Reference of the RTL for the equivalence check, scan outputs removed
+SYNTH_REFERENCE = TMPDIR=/tmp $(SYNTH_TOOL) ref --top $(TOP) --threads $(THREADS) \
+                  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out
+
+# ================================================================
+# Layout
+# ================================================================
+# One OpenROAD Tcl script a stage
+PLACE_AND_ROUTE = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+# ================================================================
+# Simulation
+# ================================================================
+SIMULATE = $(SIM_TOOL) sim
+
+# ================================================================
+# Equivalence
+# ================================================================
+# Job file and the netlist copy without scan outputs
+EQUIV_PREPARE = python3 tools/equiv_job.py
+EQUIV_CHECK   = $(EQUIV_TOOL) --config
