@@ -1,0 +1,171 @@
+# ----------------------------------------------------------------
+# Makefile  Build of ymir_hzb from RTL to placement
+# ----------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+TOP     := ymir_hzb
+
+include tools/tools.mk
+
+# ================================================================
+# Design
+# ================================================================
+DESIGN_JSON ?= design.json
+RUN         ?= build/$(TOP)
+RTL_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files in $(DESIGN_JSON))
+endif
+
+FUNC_SDC  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# ================================================================
+# Kit: ASAP7 at the slow corner, RVT and LVT
+# ================================================================
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+FLAVORS      := R L
+MACROS       := fakeram7_64x21 fakeram_256x128 fakeram_256x64
+
+CELL_LIBS  := $(foreach f,$(FLAVORS),$(LIB_DIR)/asap7sc7p5t_AO_$(f)VT_SS_nldm_211120.lib.gz \
+                                     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(f)VT_SS_nldm_220122.lib.gz \
+                                     $(LIB_DIR)/asap7sc7p5t_OA_$(f)VT_SS_nldm_211120.lib.gz \
+                                     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(f)VT_SS_nldm_211120.lib.gz \
+                                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(f)VT_SS_nldm_220123.lib)
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach f,$(FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# Small cells crowd the routes, and scan needs a twin of every flop
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+SITE         := asap7sc7p5t
+TAP_CELL     := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE := 25
+
+export TOP THREADS PLATFORM_DIR CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
+
+# ================================================================
+# Stages
+# ================================================================
+SYNTH_DIR := $(RUN)/synth
+FP_DIR    := $(RUN)/floorplan
+PLACE_DIR := $(RUN)/place
+EQUIV_DIR := $(RUN)/equiv
+LOG_DIR   := $(RUN)/logs
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FP_DB         := $(FP_DIR)/$(TOP).odb
+PLACE_DB      := $(PLACE_DIR)/$(TOP).odb
+PLACE_DEF     := $(PLACE_DIR)/$(TOP).def
+PLACE_NETLIST := $(PLACE_DIR)/$(TOP).v
+
+STAMP = python3 flow/stamp.py
+timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(2).time
+
+.PHONY: all synth floorplan place cts route final equiv early check-floorplan check-floorplan-bad check-flow-bad \
+        ci-flow clean FORCE
+all: place
+
+# ---------------- synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- $(CELL_LIBS) $(MACRO_LIBS) $(DONT_USE)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(SYNTH_DIR)/reports $(LOG_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	@$(call timed,NETLIST=$@.tmp STAGES=$(SYNTH_DIR)/stages REPORTS=$(SYNTH_DIR)/reports SDC=$(FUNC_SDC) \
+	    RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) 2>&1 | tee $(LOG_DIR)/synth.log,synth)
+	python3 tools/check_log.py synth $(LOG_DIR)/synth.log
+	mv $@.tmp $@
+
+synth: $(SYNTH_NETLIST)
+
+# ---------------- floorplan
+$(FP_DIR)/inputs.sha: FORCE | $(SYNTH_NETLIST)
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
+	    flow/libraries.tcl flow/check_macros.tcl tools/tools.mk -- $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    $(SITE) $(TAP_CELL) $(TAP_DISTANCE)
+
+$(FP_DB): $(FP_DIR)/inputs.sha
+	@mkdir -p $(FP_DIR)/reports $(LOG_DIR)
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --out $(FP_DIR)/plan.tcl
+	@$(call timed,NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) FRAGMENT=$(FP_DIR)/plan.tcl REPORTS=$(FP_DIR)/reports \
+	    OUT_DB=$@.tmp OUT_DEF=$(FP_DIR)/$(TOP).def $(PLACE_AND_ROUTE) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log,floorplan)
+	python3 tools/check_log.py layout $(LOG_DIR)/floorplan.log
+	mv $@.tmp $@
+
+floorplan: $(FP_DB)
+
+# ---------------- placement
+$(PLACE_DIR)/inputs.sha: FORCE | $(FP_DB)
+	@$(STAMP) $@ $(FP_DB) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl \
+	    flow/check_macros.tcl flow/check_constraints.tcl tools/tools.mk
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha
+	@mkdir -p $(PLACE_DIR)/reports $(LOG_DIR)
+	@$(call timed,IN_DB=$(FP_DB) SDC=$(FUNC_SDC) REPORTS=$(PLACE_DIR)/reports OUT_DB=$@.tmp OUT_DEF=$(PLACE_DEF) \
+	    OUT_NETLIST=$(PLACE_NETLIST) $(PLACE_AND_ROUTE) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log,place)
+	python3 tools/check_log.py layout $(LOG_DIR)/place.log
+	mv $@.tmp $@
+
+place: $(PLACE_DB)
+
+# ---------------- later stages
+cts route final:
+	@echo "$@: not written yet" && false
+
+# ================================================================
+# Checks
+# ================================================================
+# Placed design against the floorplan and scan targets
+check-floorplan: $(PLACE_DB)
+	python3 flow/check_floorplan.py --def $(PLACE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The same check must fail on a damaged copy of the placed design
+check-floorplan-bad: $(PLACE_DB)
+	@mkdir -p $(RUN)/tests
+	python3 tests/cases/bad_floorplan.py $(PLACE_DEF) $(RUN)/tests/bad.def
+	@if python3 flow/check_floorplan.py --def $(RUN)/tests/bad.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	        > $(RUN)/tests/bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi
+	python3 tests/cases/bad_floorplan.py --expect $(RUN)/tests/bad.log
+
+# The flow's own checks must fail on a damaged design and on bad constraints
+check-flow-bad: $(PLACE_DB)
+	@mkdir -p $(RUN)/tests
+	IN_DB=$(PLACE_DB) SDC=$(FUNC_SDC) REPORTS=$(RUN)/tests $(PLACE_AND_ROUTE) tests/cases/bad_flow.tcl \
+	    2>&1 | tee $(RUN)/tests/bad_flow.log
+	IN_DB=$(PLACE_DB) SDC=tests/cases/bad_constraints.sdc REPORTS=$(RUN)/tests $(PLACE_AND_ROUTE) flow/read_constraints.tcl \
+	    > $(RUN)/tests/bad_constraints.log 2>&1
+	@if python3 tools/check_log.py layout $(RUN)/tests/bad_constraints.log; then \
+	    echo "check-flow-bad: the log check passed constraints that match nothing"; exit 1; fi
+
+# Last netlist of the flow against the RTL
+equiv: $(PLACE_DB)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_REFERENCE) -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
+	    2>&1 | tee $(LOG_DIR)/equiv_reference.log
+	$(EQUIV_PREPARE) --netlist $(PLACE_NETLIST) --stages $(SYNTH_DIR)/stages --folder $(EQUIV_DIR)
+	@log=$$(realpath $(LOG_DIR))/equiv.log; \
+	$(call timed,(cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CHECK) job.yaml) 2>&1 | tee $$log,equiv)
+
+# Constraints and taps of the placed design, by the sign-off command
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+early: $(PLACE_DB)
+	@$(call timed,signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -D design=$(DESIGN_JSON) -D run=$(RUN) 2>&1 | tee $(LOG_DIR)/early.log,early)
+
+# The flow through global placement as CI runs it
+ci-flow: place check-floorplan check-floorplan-bad check-flow-bad equiv early
+
+clean:
+	rm -rf $(RUN)
+
+FORCE:

@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# check_floorplan.py  Placed design against floorplan and scan targets
+# ----------------------------------------------------------------
+"""Usage: check_floorplan.py --def PLACED.def --lef FILE...
+
+Exits 1 on a fault and 2 where the inputs can't be read.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import floorplan as plan  # noqa: E402
+
+TOP_LAYER = 7
+PIN_LAYERS = {"M4", "M5", "M6", "M7"}
+CHAINS = 8
+CHAIN_CLOCKS = {k: "core_clk" for k in range(7)}
+CHAIN_CLOCKS[7] = "ring_clk"
+ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
+           "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}      # buffers, inverters, clock gates
+
+
+class Design:
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# ================================================================
+# Reading
+# ================================================================
+def read_lef(paths):
+    sizes, pins = {}, {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "RECT":
+                pins.setdefault(macro, {}).setdefault(pin, []).append(tuple(float(w) for w in words[1:5]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return sizes, pins
+
+
+def sections(path):
+    """Statements of each DEF section, as lists of words."""
+    found, name, words = {}, None, []
+    for line in open(path):
+        stripped = line.strip()
+        if name is None:
+            match = re.match(r"^(COMPONENTS|PINS|SPECIALNETS|NETS)\s+\d+\s*;", stripped)
+            if match:
+                name, words = match.group(1), []
+                found[name] = []
+            elif stripped.startswith("DIEAREA") or stripped.startswith("UNITS"):
+                found.setdefault("HEAD", []).append(stripped.split())
+            continue
+        if stripped.startswith("END %s" % name):
+            name = None
+            continue
+        words += stripped.split()
+        if words and words[-1] == ";":
+            found[name].append(words)
+            words = []
+    return found
+
+
+def read_def(path):
+    design = Design()
+    found = sections(path)
+    for words in found.get("HEAD", []):
+        if words[0] == "UNITS":
+            design.dbu = float(words[3])
+        elif words[0] == "DIEAREA":
+            design.die = [float(w) for w in words if re.match(r"^-?\d+$", w)]
+    design.die = [v / design.dbu for v in design.die]
+
+    design.components = {}
+    for words in found.get("COMPONENTS", []):
+        name, master = unescape(words[1]), words[2]
+        place = None
+        for i, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                place = (float(words[i + 2]) / design.dbu, float(words[i + 3]) / design.dbu, words[i + 5])
+        design.components[name] = (master, place)
+
+    design.pins = {}
+    for words in found.get("PINS", []):
+        name = unescape(words[1])
+        layers = [words[i + 1] for i, w in enumerate(words) if w == "LAYER"]
+        place = None
+        for i, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                place = (float(words[i + 2]) / design.dbu, float(words[i + 3]) / design.dbu)
+        net = words[words.index("NET") + 1] if "NET" in words else None
+        design.pins[name] = (layers, place, net)
+
+    design.special_layers = set()
+    for words in found.get("SPECIALNETS", []):
+        design.special_layers |= {words[i + 1] for i, w in enumerate(words) if w in ("ROUTED", "NEW", "FIXED", "COVER")
+                                  and i + 1 < len(words) and re.match(r"^M\d+$", words[i + 1])}
+
+    design.nets = {}
+    design.route_layers = set()
+    for words in found.get("NETS", []):
+        name = unescape(words[1])
+        connections = []
+        i = 2
+        while i < len(words) and words[i] == "(":
+            connections.append((unescape(words[i + 1]), words[i + 2]))
+            i += 4
+        design.nets[name] = connections
+        design.route_layers |= {words[j + 1] for j, w in enumerate(words) if w in ("ROUTED", "NEW", "FIXED", "COVER")
+                                and j + 1 < len(words) and re.match(r"^M\d+$", words[j + 1])}
+    return design
+
+
+# ================================================================
+# Geometry
+# ================================================================
+def footprint(design, sizes, name):
+    master, place = design.components[name]
+    width, height = sizes[master]
+    if ORIENTS[place[2]] in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return place[0], place[1], place[0] + width, place[1] + height
+
+
+def transform(point, orient, size):
+    """A point of a macro as drawn, placed at the origin in this orientation."""
+    x, y = point
+    width, height = size
+    mapped = {"R0": (x, y), "MY": (width - x, y), "MX": (x, height - y), "R180": (width - x, height - y),
+              "R90": (height - y, x), "MXR90": (y, x), "R270": (y, width - x), "MYR90": (height - y, width - x)}
+    return mapped[orient]
+
+
+def pin_centre(pins, master, prefix, orient, size):
+    rects = [r for name, shapes in pins[master].items() if name.startswith(prefix) for r in shapes]
+    xs = [transform(((r[0] + r[2]) / 2, (r[1] + r[3]) / 2), orient, size)[0] for r in rects]
+    ys = [transform(((r[0] + r[2]) / 2, (r[1] + r[3]) / 2), orient, size)[1] for r in rects]
+    return sum(xs) / len(xs), sum(ys) / len(ys)
+
+
+# ================================================================
+# Checks
+# ================================================================
+def check_utilization(design, sizes, faults):
+    core = plan.CORE_WIDTH * plan.CORE_HEIGHT
+    area = 0.0
+    for name, (master, place) in design.components.items():
+        if master not in sizes:
+            faults.append("no LEF size for %s (%s)" % (master, name))
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    share = area / core
+    low, high = plan.UTILIZATION - plan.UTILIZATION_TOLERANCE, plan.UTILIZATION + plan.UTILIZATION_TOLERANCE
+    line = "utilization %.1f%% of the core (cells, taps and macros), target %.0f%% +- %.0f" % (
+        100 * share, 100 * plan.UTILIZATION, 100 * plan.UTILIZATION_TOLERANCE)
+    if not low <= share <= high:
+        faults.append(line)
+    return line
+
+
+def macros_by_plan(design):
+    """The planned name of each macro instance, by its path."""
+    found = {}
+    for name, (master, place) in design.components.items():
+        if not master.startswith("fakeram"):
+            continue
+        match = re.search(r"(?:^|\.)(u_(?:line|tag|row)\d)\.", name)
+        if not match:
+            found.setdefault(None, []).append(name)
+            continue
+        found.setdefault(match.group(1), []).append(name)
+    return found
+
+
+def check_macros(design, sizes, pins, faults):
+    wanted = {entry[0]: entry for entry in plan.macro_plan(sizes)}
+    found = macros_by_plan(design)
+    tag_centres = []
+    for name in found.pop(None, []):
+        faults.append("macro %s is not in the plan" % name)
+    for short in sorted(wanted):
+        names = found.get(short, [])
+        if len(names) != 1:
+            faults.append("%d macros named %s" % (len(names), short))
+            continue
+        master, place = design.components[names[0]]
+        if place is None:
+            faults.append("%s is not placed" % names[0])
+            continue
+        orient = ORIENTS[place[2]]
+        if orient != wanted[short][3]:
+            faults.append("%s is %s, planned %s" % (names[0], orient, wanted[short][3]))
+        # Pins face south: their centre lies in the lower tenth of the macro
+        x0, y0, x1, y1 = footprint(design, sizes, names[0])
+        _, pin_y = pin_centre(pins, master, "rd_out", orient, sizes[master])
+        if pin_y > 0.1 * (y1 - y0):
+            faults.append("%s has its pins away from the south" % names[0])
+        if short.startswith("u_tag"):
+            tag_centres.append((x0 + x1) / 2)
+
+    # Each line bank's address pins face the tag cluster
+    if tag_centres:
+        cluster = sum(tag_centres) / len(tag_centres)
+        for bank in range(4):
+            names = found.get("u_line%d" % bank, [])
+            if len(names) != 1 or design.components[names[0]][1] is None:
+                continue
+            master, place = design.components[names[0]]
+            x0, _, x1, _ = footprint(design, sizes, names[0])
+            address_x = x0 + pin_centre(pins, master, "addr_in", ORIENTS[place[2]], sizes[master])[0]
+            middle = (x0 + x1) / 2
+            if (address_x - middle) * (cluster - middle) <= 0:
+                faults.append("%s has its address pins away from the tags" % names[0])
+
+    # Keep-outs free of cells
+    boxes = []
+    for name, (master, place) in design.components.items():
+        if master.startswith("fakeram") and place:
+            x0, y0, x1, y1 = footprint(design, sizes, name)
+            boxes.append((name, x0 - plan.HALO, y0 - plan.HALO, x1 + plan.HALO, y1 + plan.HALO))
+    inside = {}
+    for name, (master, place) in design.components.items():
+        if master.startswith("fakeram") or place is None or master not in sizes:
+            continue
+        x0, y0, x1, y1 = footprint(design, sizes, name)
+        for macro, bx0, by0, bx1, by1 in boxes:
+            if x0 < bx1 - 1e-6 and bx0 < x1 - 1e-6 and y0 < by1 - 1e-6 and by0 < y1 - 1e-6:
+                inside.setdefault(macro, []).append(name)
+    for macro, names in sorted(inside.items()):
+        faults.append("%d cells in the keep-out of %s, such as %s" % (len(names), macro, sorted(names)[0]))
+    inside = sum(len(names) for names in inside.values())
+    return "%d macros, %d cells in keep-outs" % (sum(len(v) for v in found.values()), inside)
+
+
+def edge_of(design, x, y):
+    width, height = design.die[2], design.die[3]
+    near = 0.5
+    if y <= near:
+        return "south"
+    if y >= height - near:
+        return "north"
+    if x <= near:
+        return "west"
+    if x >= width - near:
+        return "east"
+    return "inside"
+
+
+def check_pins(design, faults):
+    south = []
+    for name, (layers, place, net) in design.pins.items():
+        if name in ("VDD", "VSS"):
+            if any(layer != "M7" for layer in layers):
+                faults.append("supply pin %s on %s, not M7" % (name, " ".join(sorted(set(layers)))))
+            continue
+        if place is None:
+            faults.append("pin %s is not placed" % name)
+            continue
+        wrong = [layer for layer in layers if layer not in PIN_LAYERS]
+        if wrong:
+            faults.append("pin %s on %s" % (name, " ".join(wrong)))
+        base = re.sub(r"\[\d+\]$", "", name)
+        wanted = plan.side_of(base)
+        side = edge_of(design, *place)
+        if wanted is None:
+            faults.append("pin %s has no side in the plan" % name)
+        elif side != wanted:
+            faults.append("pin %s on the %s edge, planned %s" % (name, side, wanted))
+        if side == "south":
+            south.append((place[0], name))
+
+    # Read data in bit order from west to east, each write bit beside its read bit
+    order = [name for _, name in sorted(south)]
+    where = {name: i for i, name in enumerate(order)}
+    reads = [where.get("axi_rdata[%d]" % k) for k in range(512)]
+    if None in reads:
+        faults.append("axi_rdata bits missing on the south edge")
+    else:
+        if reads != sorted(reads):
+            faults.append("axi_rdata is not in bit order from west to east")
+        apart = [k for k in range(512) if abs(where.get("axi_wdata[%d]" % k, -10) - reads[k]) != 1]
+        if apart:
+            faults.append("%d axi_wdata bits not beside their axi_rdata bit, such as %d" % (len(apart), apart[0]))
+    return "%d pins, %d on the south edge" % (len(design.pins), len(south))
+
+
+def check_layers(design, faults):
+    used = design.special_layers | design.route_layers
+    high = sorted(layer for layer in used if int(layer[1:]) > TOP_LAYER)
+    if high:
+        faults.append("wires on %s, above M%d" % (" ".join(high), TOP_LAYER))
+    return "layers in use %s" % " ".join(sorted(used, key=lambda layer: int(layer[1:])))
+
+
+def check_chains(design, faults):
+    loads = {}                          # net: [(instance, pin)]
+    net_of = {}                         # (instance, pin): net
+    port_net = {}                       # port: net
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_net[pin] = net
+            else:
+                net_of[(inst, pin)] = net
+                loads.setdefault(net, []).append((inst, pin))
+    flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
+    drivers = {net: (inst, pin) for (inst, pin), net in net_of.items() if pin in ("QN", "Y", "GCLK", "L", "H")}
+
+    def clock(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            for port, pnet in port_net.items():
+                if pnet == net:
+                    return port
+            if net not in drivers:
+                return None
+            source = drivers[net][0]
+            net = net_of.get((source, "CLK")) or net_of.get((source, "A"))
+        return None
+
+    clock_of = {}
+    seen = set()
+    for k in range(CHAINS):
+        start = port_net.get("scan_in[%d]" % k)
+        end = port_net.get("scan_out[%d]" % k)
+        if start is None or end is None:
+            faults.append("scan chain %d has no port net" % k)
+            continue
+        # Back from the scan output, where every net has one driver
+        chain, net, ended = [], end, False
+        for _ in range(len(flops) + 1000):
+            if net == start:
+                ended = True
+                break
+            driver = drivers.get(net)
+            if driver is None:
+                break
+            inst, pin = driver
+            if pin == "QN" and inst in flops:
+                chain.append(inst)
+                net = net_of.get((inst, "SI"))
+            elif re.match(r"^(BUF|INV|HB)", design.components[inst][0]):
+                net = net_of.get((inst, "A"))
+            else:
+                break
+        chain.reverse()
+        if not ended:
+            faults.append("scan chain %d does not lead from scan_in[%d] to scan_out[%d]" % (k, k, k))
+        clocks = {clock_of.setdefault(f, clock(f)) for f in chain}
+        if clocks != {CHAIN_CLOCKS[k]}:
+            faults.append("scan chain %d is clocked by %s, planned %s" % (k, " ".join(sorted(map(str, clocks))),
+                                                                         CHAIN_CLOCKS[k]))
+        again = seen & set(chain)
+        if again:
+            faults.append("scan chain %d shares %d flops with another chain" % (k, len(again)))
+        seen |= set(chain)
+    missing = flops - seen
+    if missing:
+        faults.append("%d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    return "%d scan chains hold %d of %d scan flops" % (CHAINS, len(seen), len(flops))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+    try:
+        sizes, pins = read_lef(args.lef)
+        design = read_def(args.def_file)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        print("check_floorplan.py: cannot read the inputs: %s" % error)
+        sys.exit(2)
+    if not design.components or not design.pins or not design.nets:
+        print("check_floorplan.py: %s has no components, pins or nets" % args.def_file)
+        sys.exit(2)
+
+    faults = []
+    try:
+        summaries = [
+            check_utilization(design, sizes, faults),
+            check_macros(design, sizes, pins, faults),
+            check_pins(design, faults),
+            check_layers(design, faults),
+            check_chains(design, faults),
+        ]
+    except (KeyError, ValueError, IndexError, TypeError, ZeroDivisionError) as error:
+        print("check_floorplan.py: a check could not run: %r" % error)
+        sys.exit(2)
+    for summary in summaries:
+        print("check_floorplan.py: %s" % summary)
+    for fault in faults:
+        print("check_floorplan.py: FAULT %s" % fault)
+    if faults:
+        print("check_floorplan.py: %d faults" % len(faults))
+        sys.exit(1)
+    print("check_floorplan.py: floorplan and scan targets met")
+
+
+if __name__ == "__main__":
+    main()

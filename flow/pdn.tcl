@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------
+# pdn.tcl  Power grid of ymir_hzb
+# ----------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ================================================================
+# Core grid
+# ================================================================
+# M1 and M2 rails on the rows, M5 and M6 straps, M7 straps as the
+# block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays between M6 and M7 break the V6 cut spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# ================================================================
+# Macro grid
+# ================================================================
+# The turned macros' M4 supply pins run north to south, so M6 straps
+# over each macro cross them and drop to M4. The grid halo is narrower
+# than the keep-out, so the core straps still reach the first rails.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 1.0 -grid_over_boundary
+
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid macros -layers {M4 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
