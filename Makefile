@@ -43,7 +43,7 @@ CELL_LEFS  := $(foreach f,$(FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.l
 MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 
 # Small cells crowd the routes, and scan needs a twin of every flop
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 SITE         := asap7sc7p5t
 TAP_CELL     := TAPCELL_ASAP7_75t_R

@@ -120,10 +120,9 @@ under RD and +0 under RU, while two zeros of one sign keep it. A positive
 overflow gives the largest finite value under RD and plus infinity under RU,
 and a negative overflow minus infinity under RD and the most negative finite
 value under RU. A sum of opposite infinities is a NaN and any NaN operand
-gives a NaN. The NaN that
-the adders produce is the quiet NaN 0x7FC00000, and a NaN operand passes
-with its quiet bit set. Both lead to the same clamp, so the payload is not
-visible at the outputs.
+gives a NaN. Every NaN that the
+adders produce is the quiet NaN 0x7FC00000, whatever the operands' payloads.
+All NaNs lead to the same clamp, so no payload is visible at the outputs.
 
 2.5 Raw tile bounds
 -------------------
