@@ -48,8 +48,8 @@
   "top": "ymir_hzb_tb",
   "files": [
    "tb/hzb_tb_pkg.sv",
-   "tb/hzb_tb_axi_check.sv",
    "tb/hzb_tb_l2.sv",
+   "tb/hzb_tb_axi_check.sv",
    "tb/hzb_tb_rop.sv",
    "tb/hzb_tb_ring.sv",
    "tb/ymir_hzb_tb.sv"
@@ -58,7 +58,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 10,
   "plusargs": [
    "+test=workload",
    "+test=plane",
@@ -70,7 +70,7 @@
    "+test=ring",
    "+test=reset_core",
    "+test=reset_ring",
-   "+test=reset_both"
+   "+test=reset_both +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/plan.rst",

@@ -53,7 +53,8 @@ Port                Dir   Width Function
 ---------------
 
 The block is an AXI4 master with 512-bit data and 32-bit addresses. Every
-burst is INCR, and no burst crosses a 64-byte boundary. Signals of AXI4 that
+burst is INCR and aligned to its own size: single-beat reads and writes to
+their size, and four-beat raw reads to one 256-byte tile. Signals of AXI4 that
 never change are not ports; their values are listed in the integration notes.
 
 =================== ===== ===== ================================================
@@ -147,8 +148,9 @@ received its response on B. A descriptor with bit 6 set has bits 5 and 4 at
 The ring carries packets of two words, sent in two consecutive cycles with
 ``ring_in_valid`` high. At least one idle cycle separates packets. The first
 word is the header and the second the data. Every node passes a packet that
-is not its own to ``ring_out`` one ``ring_clk`` cycle later, unchanged except
-for the hop count.
+is not its own to ``ring_out`` unchanged except for the hop count. Both ring
+ports are registered, so a word presented at ``ring_in`` appears at
+``ring_out`` two ``ring_clk`` edges later.
 
 Only one access may be outstanding on the whole ring. The ring master sends a
 request only after the response to the previous request has returned to it,

@@ -374,3 +374,105 @@ write into the old word and give X after a cycle without a chip enable. The
 project's own models in ``tb/macros/`` replace the word on a write and hold
 the last read, and serve RTL and netlist simulation. The design uses a macro
 output only in the cycle after its read.
+
+7 Timing budgets
+================
+
+The period is 888.8 ps, with 27 ps of setup uncertainty at SS and 5% OCV on
+cells and wires. The path that the architecture fixes, from the tag macros
+through compare and way select to the line banks' address pins, is budgeted
+below. Its measured figure at each stage is kept in the run records.
+
+============================================================ ==========
+Part of the tag-to-bank-address path                         Budget
+============================================================ ==========
+Tag macro clock-to-output, 218 ps with the 10% derate        240 ps
+20-bit compare and hit vector                                150 ps
+Way encode and address mux                                   60 ps
+Wire and buffers to the farthest line bank (about 95 um)     80 ps
+Line bank setup (50 ps with 10%), uncertainty, skew          110 ps
+Total, against 888.8 ps                                      640 ps
+============================================================ ==========
+
+At SS a gate takes about 45 to 60 ps and a flip-flop's clock-to-output about
+105 ps, so a stage holds nine or ten gate levels. Each FP32 addition of the
+evaluator therefore takes six stages (compare, align, add, leading-zero
+count, normalize, pack), and the evaluator is 13 stages deep in all. The
+reducer registers its input keys, the lane accumulators and each of three
+tree levels, and is six stages deep. The port budgets leave 528 ps inside
+the block for inputs (888.8 - 360 ps on AXI4) and 488 ps on the ROP link,
+so every input and output is registered next to its pin.
+
+8 Floorplan and clock
+=====================
+
+8.1 Outline and bands
+---------------------
+
+The outline is a strip of 6:1 with its long side east to west. At 47%
+utilization (cells, taps and macros over the core) the first estimate is
+about 440 x 73 um. It is fixed at RTL freeze from the measured cell area.
+
+The strip is laid out in three bands from south to north, following the
+data. The AXI4 pins and their registers, the beat steering, the reducer
+lanes and the write combiner's line registers take the south band, each
+above its own bits. The macro row holds ``u_line0``, ``u_line1``, the four
+tag macros, ``u_line2`` and ``u_line3`` from west to east. The 84 um line
+banks lie along the strip, turned so that their pins face south toward the
+read data, and mirrored so that their address pins face the tag cluster.
+The north band holds the evaluator over the west half, the reducer's tree
+root, the merger with the row store, the walker, the cache control, the
+fetch queue, the command unit at the north pins and the ring node at the
+west.
+
+8.2 Pins
+--------
+
+``axi_rdata`` runs in bit order from west to east along the south edge, and
+bit k of ``axi_wdata`` sits beside bit k of ``axi_rdata``. So each line bank
+lies above its quarter of a fill, and the plane sector (bytes 0 to 31)
+arrives at the west end, under the evaluator. The control signals of each
+AXI4 channel sit in the middle of the south edge. The ROP link lies along the
+north edge, the clocks, resets, ``ring_in_*``, ``scan_en`` and ``scan_in`` on
+the west edge and ``ring_out_*`` and ``scan_out`` on the east edge.
+
+8.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps and M7 straps, which are the
+block's supply pins. The macros block M1 to M4, so buses cross the macro row
+on M5 to M7, and the macros' M4 supply pins are reached from M6. Signals stay
+on M1 to M7. The static IR drop must stay within 3% of the supply on each
+rail, with 4 mW for each 256x128 macro, 2.5 mW for each 256x64 and 0.8 mW for
+each 64x21.
+
+8.4 Clock tree
+--------------
+
+Both clocks enter on the west edge. The core clock reaches the far end of
+the 440 um strip through a trunk on the upper layers with balanced branches,
+and its insertion delay at SS is budgeted at 300 ps. Port budgets count from
+the mean clock arrival at the registers, so every port register is ungated
+and must lie within 30 ps of that mean (5% of the period, capped at 30 ps).
+The macros' clock pins hang on the register tree, not on a tree of their
+own. The ring clock has a small tree of its own near the west edge.
+
+9 Size
+======
+
+The cells were counted at the first synthesis of the whole RTL, with the
+flow's synthesis script at SS.
+
+=========== ========= ========== ============================
+EVAL_LANES  Cells     Registers  Note
+=========== ========= ========== ============================
+2           69,556    20,972     planned
+1           62,570    19,164     chosen, nearer to 50,000
+=========== ========= ========== ============================
+
+With one lane a two-plane tile takes two cycles, which the throughput limits
+allow. The units came out larger than the architecture's estimates, mostly
+in flip-flops: the write combiner holds seven 520-bit lines (4,400
+registers), the fetch unit the 512-entry tile queue and its output queue
+(4,065), the AXI4 port its pin registers and skid buffers (2,894), the
+reducer 2,503 and the evaluator 1,886.
