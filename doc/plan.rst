@@ -318,8 +318,9 @@ Cycle Lookup of a tile                      / Fill in the same slot
 S0    tag macros read at the set            / tag and error flag written to the victim way
 S1    compare, way select, ``{set, way}``   / all four line banks written at ``{set, victim}``
       to the line bank of the tile's quarter
-S2    state nibble selected and classified
-S3    class registered and passed to fetch (hit latency 3 cycles, limit 6)
+S2    state nibble selected beside each line bank and registered
+S3    nibble of the tile's quarter selected and classified
+S4    class registered and passed to fetch (hit latency 4 cycles, limit 6)
 ===== ============================================================================
 
 The tag word holds line address bits 31:12 (20 bits) and the error flag in

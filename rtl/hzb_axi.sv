@@ -69,7 +69,9 @@ module hzb_axi
   // AR, AW and W are each a two-entry skid: the pin register and one
   // spare entry. The ready pin loads the pin register in the same cycle,
   // and the requesters see only the spare entry's flop, so no input pin
-  // reaches the walker, fetch or write combiner logic.
+  // reaches the walker, fetch or write combiner logic. Each pin register
+  // loads whenever it is empty or taken, with its source chosen by the
+  // skid flop, so one gate lies between a ready pin and its enables.
 
   logic          ar_grant_pf;
   logic          ar_last_rd;
@@ -127,6 +129,9 @@ module hzb_axi
   logic [1:0] ar_pin_len;
   logic [1:0] ar_pin_size;
   logic       ar_pin_id;
+  logic       ar_next_id;
+  logic       ar_next_raw;
+  logic       ar_next_size6;
 
   always_ff @(posedge clk) begin
     if (ar_push) begin
@@ -135,27 +140,38 @@ module hzb_axi
       ar_skid_raw   <= ar_in_raw;
       ar_skid_size6 <= ar_in_size6;
     end
-    if (ar_load & ar_skid_valid) begin
-      axi_araddr <= ar_skid_addr;
-    end else if (ar_load & ar_push) begin
-      axi_araddr <= ar_in_addr;
+    if (ar_load) begin
+      axi_araddr <= ar_skid_valid ? ar_skid_addr : ar_in_addr;
     end
   end
 
-  // attributes reset, so no unknown control leaves the block
+  // Attributes are reset and hold while no request loads, so no unknown
+  // control leaves the block.
+  always_comb begin
+    if (ar_skid_valid) begin
+      ar_next_id    = ar_skid_id;
+      ar_next_raw   = ar_skid_raw;
+      ar_next_size6 = ar_skid_size6;
+    end else if (ar_push) begin
+      ar_next_id    = ar_in_id;
+      ar_next_raw   = ar_in_raw;
+      ar_next_size6 = ar_in_size6;
+    end else begin
+      ar_next_id    = ar_pin_id;
+      ar_next_raw   = ar_pin_len[0];
+      ar_next_size6 = ar_pin_size[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_pin_id   <= 1'b0;
       ar_pin_len  <= 2'b00;
       ar_pin_size <= 2'b10;
-    end else if (ar_load & ar_skid_valid) begin
-      ar_pin_id   <= ar_skid_id;
-      ar_pin_len  <= {ar_skid_raw, ar_skid_raw};
-      ar_pin_size <= {ar_skid_size6, ~ar_skid_size6};
-    end else if (ar_load & ar_push) begin
-      ar_pin_id   <= ar_in_id;
-      ar_pin_len  <= {ar_in_raw, ar_in_raw};
-      ar_pin_size <= {ar_in_size6, ~ar_in_size6};
+    end else if (ar_load) begin
+      ar_pin_id   <= ar_next_id;
+      ar_pin_len  <= {ar_next_raw, ar_next_raw};
+      ar_pin_size <= {ar_next_size6, ~ar_next_size6};
     end
   end
 
@@ -244,8 +260,11 @@ module hzb_axi
     end
   end
 
+  // The pin register holds a beat only while the queue has a free entry
+  // (rready allows for that), so the entry at the write pointer takes
+  // every beat, queued or passed on. Its enable then waits on no ready.
   always_ff @(posedge clk) begin
-    if (r_queue_push) begin
+    if (r_pin_valid) begin
       r_queue_data[r_queue_wr] <= r_pin_data;
       r_queue_id[r_queue_wr]   <= r_pin_id;
       r_queue_err[r_queue_wr]  <= r_pin_err;
@@ -325,17 +344,12 @@ module hzb_axi
       w_skid_data  <= wr_data;
       w_skid_strb  <= wr_strb;
     end
-    if (aw_load & aw_skid_valid) begin
-      axi_awaddr <= aw_skid_addr;
-    end else if (aw_load & wr_accept) begin
-      axi_awaddr <= wr_addr;
+    if (aw_load) begin
+      axi_awaddr <= aw_skid_valid ? aw_skid_addr : wr_addr;
     end
-    if (w_load & w_skid_valid) begin
-      axi_wdata <= w_skid_data;
-      axi_wstrb <= w_skid_strb;
-    end else if (w_load & wr_accept) begin
-      axi_wdata <= wr_data;
-      axi_wstrb <= wr_strb;
+    if (w_load) begin
+      axi_wdata <= w_skid_valid ? w_skid_data : wr_data;
+      axi_wstrb <= w_skid_valid ? w_skid_strb : wr_strb;
     end
   end
 

@@ -258,14 +258,15 @@ module hzb_cmd
   // then one adder runs the sum OFF(L) and a second adds the pyramid
   // base. The step counter schedules the shared units:
   //   1-4   multiplier operands (BX BY, W4 H4, W5 H5, W6 H6)
-  //   4-7   products registered as NB and line counts
-  //   5-11  OFF(L) accumulation and level L base at step L + 5
-  //   12    pyramid end
-  //   13    range checks, then walk or reject
+  //   6-9   products registered as NB and line counts
+  //   7-9   depth and metadata range ends, each in two halves
+  //   8-14  OFF(L) accumulation and level L base at step L + 8
+  //   15    pyramid end
+  //   16    range checks, then walk or reject
 
   logic        walking;
   logic        prep_busy;
-  logic [3:0]  prep_step;
+  logic [4:0]  prep_step;
 
   assign prep_go = ~prep_busy & ~walking & entry_valid[prep_slot] & ~entry_started[prep_slot];
 
@@ -275,7 +276,7 @@ module hzb_cmd
   logic range_over;
   logic prep_last;
 
-  assign prep_last   = prep_busy & (prep_step == 4'd13);
+  assign prep_last   = prep_busy & (prep_step == 5'd16);
   assign range_over  = depth_over | meta_over | pyr_over;
   assign prep_walk   = prep_last & ~range_over;
   assign prep_reject = prep_last & range_over;
@@ -283,19 +284,19 @@ module hzb_cmd
   always_ff @(posedge clk) begin
     if (rst) begin
       prep_busy  <= 1'b0;
-      prep_step  <= 4'd0;
+      prep_step  <= 5'd0;
       walking    <= 1'b0;
       walk_start <= 1'b0;
       walk_slot  <= 1'b0;
     end else begin
       if (prep_go) begin
         prep_busy <= 1'b1;
-        prep_step <= 4'd1;
+        prep_step <= 5'd1;
       end else if (prep_last) begin
         prep_busy <= 1'b0;
-        prep_step <= 4'd0;
+        prep_step <= 5'd0;
       end else if (prep_busy) begin
-        prep_step <= prep_step + 4'd1;
+        prep_step <= prep_step + 5'd1;
       end
       walk_start <= prep_walk;
       if (prep_walk) begin
@@ -340,21 +341,24 @@ module hzb_cmd
   // multiplier operands: ceil(B / 2^k) = ((B - 1) >> k) + 1
   logic [9:0]  mul_a;
   logic [9:0]  mul_b;
-  logic [14:0] mul_lo;
-  logic [14:0] mul_hi;
+  logic [11:0] mul_part [5];
+  logic [13:0] mul_pair [2];
+  logic [11:0] mul_last;
+  logic [11:0] mul_last_late;
+  logic [17:0] mul_four;
   logic [18:0] mul_product;
 
   always_ff @(posedge prep_clk) begin
     case (prep_step)
-      4'd1: begin
+      5'd1: begin
         mul_a <= blocks_x_m1 + 10'd1;
         mul_b <= blocks_y_m1 + 10'd1;
       end
-      4'd2: begin
+      5'd2: begin
         mul_a <= (blocks_x_m1 >> 1) + 10'd1;
         mul_b <= (blocks_y_m1 >> 1) + 10'd1;
       end
-      4'd3: begin
+      5'd3: begin
         mul_a <= (blocks_x_m1 >> 2) + 10'd1;
         mul_b <= (blocks_y_m1 >> 2) + 10'd1;
       end
@@ -365,11 +369,19 @@ module hzb_cmd
     endcase
   end
 
-  // two stages: partial products, then their sum
+  // Four stages, so no stage adds more than 14 bits: five partial
+  // products of two multiplier bits each, two pair sums, the sum of four
+  // partials and the fifth partial added last.
   always_ff @(posedge prep_clk) begin
-    mul_lo      <= mul_a * mul_b[4:0];
-    mul_hi      <= mul_a * mul_b[9:5];
-    mul_product <= 19'({5'b00000, mul_lo} + {mul_hi, 5'b00000});
+    for (int k = 0; k < 5; k++) begin
+      mul_part[k] <= {2'b00, mul_a} * {10'd0, mul_b[2*k +: 2]};
+    end
+    mul_pair[0]   <= {12'(mul_part[0][11:2]) + mul_part[1], mul_part[0][1:0]};
+    mul_pair[1]   <= {12'(mul_part[2][11:2]) + mul_part[3], mul_part[2][1:0]};
+    mul_last      <= mul_part[4];
+    mul_four      <= {14'(mul_pair[0][13:4]) + mul_pair[1], mul_pair[0][3:0]};
+    mul_last_late <= mul_last;
+    mul_product   <= 19'({12'(mul_four[17:8]) + mul_last_late, mul_four[7:0]});
   end
 
   // block count and line counts
@@ -381,36 +393,37 @@ module hzb_cmd
   logic [9:0]   lines6;
 
   always_ff @(posedge prep_clk) begin
-    if (prep_step == 4'd4) begin
+    if (prep_step == 5'd6) begin
       nb <= mul_product[18:0];
     end
-    if (prep_step == 4'd5) begin
+    if (prep_step == 5'd7) begin
       nb_half   <= nb[18:1] + 18'(nb[0]);
       nb_eighth <= nb[18:3] + 16'(|nb[2:0]);
       lines4    <= mul_product[16:3] + 14'(|mul_product[2:0]);
     end
-    if (prep_step == 4'd6) begin
+    if (prep_step == 5'd8) begin
       lines5 <= mul_product[14:3] + 12'(|mul_product[2:0]);
     end
-    if (prep_step == 4'd7) begin
+    if (prep_step == 5'd9) begin
       lines6 <= mul_product[12:3] + 10'(|mul_product[2:0]);
     end
   end
 
-  // OFF(L) accumulation, in 64-byte lines
+  // OFF(L) accumulation, in 64-byte lines. The addend is registered a
+  // step ahead, so the sum does not wait on the step decode.
   logic [OFF_BITS-1:0] off_sum;
   logic [OFF_BITS-1:0] off_add;
 
-  always_comb begin
+  always_ff @(posedge prep_clk) begin
     case (prep_step)
-      4'd5:    off_add = OFF_BITS'({nb, 3'b000});
-      4'd6:    off_add = OFF_BITS'({nb, 1'b0});
-      4'd7:    off_add = OFF_BITS'(nb_half);
-      4'd8:    off_add = OFF_BITS'(nb_eighth);
-      4'd9:    off_add = OFF_BITS'(lines4);
-      4'd10:   off_add = OFF_BITS'(lines5);
-      4'd11:   off_add = OFF_BITS'(lines6);
-      default: off_add = '0;
+      5'd7:    off_add <= OFF_BITS'({nb, 3'b000});
+      5'd8:    off_add <= OFF_BITS'({nb, 1'b0});
+      5'd9:    off_add <= OFF_BITS'(nb_half);
+      5'd10:   off_add <= OFF_BITS'(nb_eighth);
+      5'd11:   off_add <= OFF_BITS'(lines4);
+      5'd12:   off_add <= OFF_BITS'(lines5);
+      5'd13:   off_add <= OFF_BITS'(lines6);
+      default: off_add <= '0;
     endcase
   end
 
@@ -423,29 +436,36 @@ module hzb_cmd
   end
 
   // Level bases and range ends. Each sum is kept in units of its
-  // alignment, so 2^32 bytes is bit 26 in lines and bit 20 in pages.
+  // alignment, so 2^32 bytes is bit 26 in lines and bit 20 in pages. The
+  // range ends add their low halves a step before their high halves.
   logic [26:0]  pyr_sum;
   logic [26:0]  pyr_end;
   logic [20:0]  depth_end;
   logic [26:0]  meta_end;
+  logic [10:0]  depth_low;
+  logic [13:0]  meta_low;
   logic [25:0]  level_line [7];
 
   assign pyr_sum = {1'b0, pyr_base, 6'b000000} + 27'(off_sum);
 
   always_ff @(posedge prep_clk) begin
     for (int level = 0; level < 7; level++) begin
-      if (prep_step == 4'(level + 5)) begin
+      if (prep_step == 5'(level + 8)) begin
         level_line[level] <= pyr_sum[25:0];
       end
     end
-    if (prep_step == 4'd12) begin
+    if (prep_step == 5'd15) begin
       pyr_end <= pyr_sum;
     end
-    if (prep_step == 4'd5) begin
-      depth_end <= {1'b0, depth_base} + {nb, 2'b00};
+    if (prep_step == 5'd7) begin
+      depth_low <= {1'b0, depth_base[9:0]} + {1'b0, nb[7:0], 2'b00};
     end
-    if (prep_step == 4'd6) begin
-      meta_end <= {1'b0, meta_base} + 27'(nb_half);
+    if (prep_step == 5'd8) begin
+      depth_end <= {{1'b0, depth_base[19:10]} + nb[18:8] + 11'(depth_low[10]), depth_low[9:0]};
+      meta_low  <= {1'b0, meta_base[12:0]} + {1'b0, nb_half[12:0]};
+    end
+    if (prep_step == 5'd9) begin
+      meta_end <= {{1'b0, meta_base[25:13]} + 14'(nb_half[17:13]) + 14'(meta_low[13]), meta_low[12:0]};
     end
   end
 

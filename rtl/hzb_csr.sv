@@ -162,24 +162,64 @@ module hzb_csr (
     end
   end
 
-  // a clear in the same cycle wins over the increment
+  // Each counter counts in four 8-bit parts. A part steps when every
+  // part below it is all ones, which flags registered with the parts show
+  // a cycle ahead, so no carry runs further than eight bits in a cycle.
+  localparam int COUNTERS = 6;
+
+  logic [COUNTERS-1:0] count_up;
+  logic                count_reset;
+  logic [31:0]         count [COUNTERS];
+
+  // The clear is registered to keep the access decode off the counters'
+  // reset, and the increments are delayed with it to keep their order.
   always_ff @(posedge clk) begin
-    if (rst | count_clear) begin
-      commands    <= 32'd0;
-      errors      <= 32'd0;
-      tiles       <= 32'd0;
-      clear_tiles <= 32'd0;
-      plane_tiles <= 32'd0;
-      raw_tiles   <= 32'd0;
+    if (rst) begin
+      count_up    <= '0;
+      count_reset <= 1'b0;
     end else begin
-      commands    <= commands + 32'(done_taken_q);
-      errors      <= errors + 32'(done_error_q);
-      tiles       <= tiles + 32'(cnt_tile_q);
-      clear_tiles <= clear_tiles + 32'(cnt_clear_q);
-      plane_tiles <= plane_tiles + 32'(cnt_plane_q);
-      raw_tiles   <= raw_tiles + 32'(cnt_raw_q);
+      count_up    <= {cnt_raw_q, cnt_plane_q, cnt_clear_q, cnt_tile_q, done_error_q, done_taken_q};
+      count_reset <= count_clear;
     end
   end
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic [7:0] part [4];
+    logic [2:0] part_full;
+    logic [3:0] part_step;
+
+    assign part_step = {&part_full[2:0], &part_full[1:0], part_full[0], 1'b1};
+
+    // a clear in the same cycle wins over the increment
+    always_ff @(posedge clk) begin
+      if (rst | count_reset) begin
+        for (int k = 0; k < 4; k++) begin
+          part[k] <= 8'd0;
+        end
+        part_full <= '0;
+      end else if (count_up[c]) begin
+        for (int k = 0; k < 4; k++) begin
+          if (part_step[k]) begin
+            part[k] <= part[k] + 8'd1;
+          end
+        end
+        for (int k = 0; k < 3; k++) begin
+          if (part_step[k]) begin
+            part_full[k] <= part[k] == 8'hFE;
+          end
+        end
+      end
+    end
+
+    assign count[c] = {part[3], part[2], part[1], part[0]};
+  end
+
+  assign commands    = count[0];
+  assign errors      = count[1];
+  assign tiles       = count[2];
+  assign clear_tiles = count[3];
+  assign plane_tiles = count[4];
+  assign raw_tiles   = count[5];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -140,8 +140,10 @@ module hzb_fetch
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
   logic [QUEUE_BITS:0]   queue_count;
+  logic                  queue_any;
   logic                  last_pending;
   logic [QUEUE_BITS-1:0] last_index;
+  logic                  fetch;
 
   logic                  head_valid;
   logic [2:0]            head_kind;
@@ -151,7 +153,6 @@ module hzb_fetch
   logic                  head_last;
   logic                  head_load;
   logic                  head_pop;
-  logic [2:0]            next_kind;
 
   always_ff @(posedge clk) begin
     if (cls_valid) begin
@@ -159,20 +160,23 @@ module hzb_fetch
     end
   end
 
-  assign head_load = (|queue_count) & (~head_valid | head_pop);
-  assign next_kind = queue_kind[queue_read];
-
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write  <= '0;
       queue_read   <= '0;
       queue_count  <= '0;
+      queue_any    <= 1'b0;
       last_pending <= 1'b0;
       last_index   <= '0;
     end else begin
       queue_write <= queue_write + QUEUE_BITS'(cls_valid);
-      queue_read  <= queue_read + QUEUE_BITS'(head_load);
-      queue_count <= queue_count + (QUEUE_BITS+1)'(cls_valid) - (QUEUE_BITS+1)'(head_load);
+      queue_read  <= queue_read + QUEUE_BITS'(fetch);
+      if (cls_valid & ~fetch) begin
+        queue_count <= queue_count + (QUEUE_BITS+1)'(1);
+      end else if (fetch & ~cls_valid) begin
+        queue_count <= queue_count - (QUEUE_BITS+1)'(1);
+      end
+      queue_any <= cls_valid | (fetch ? (queue_count != (QUEUE_BITS+1)'(1)) : queue_any);
       if (head_pop & head_last) begin
         last_pending <= 1'b0;
       end
@@ -183,25 +187,64 @@ module hzb_fetch
     end
   end
 
+  // ================================================================
+  // Queue read and look-ahead entries
+  // ================================================================
+
+  // The 512-entry read takes two cycles: the row of eight entries at the
+  // read pointer is registered, then one entry of it goes to a small
+  // look-ahead queue, from which the head is loaded and decoded. A fetch
+  // holds a look-ahead credit until its entry moves to the head.
+  localparam int AHEAD_DEPTH = 4;
+
+  logic [2:0]                           fetch_row [8];
+  logic [2:0]                           fetch_column;
+  logic                                 fetch_last;
+  logic                                 fetch_valid;
+
+  logic [2:0]                           ahead_kind [AHEAD_DEPTH];
+  logic                                 ahead_last [AHEAD_DEPTH];
+  logic [$clog2(AHEAD_DEPTH)-1:0]       ahead_write;
+  logic [$clog2(AHEAD_DEPTH)-1:0]       ahead_read;
+  logic [$clog2(AHEAD_DEPTH+1)-1:0]     ahead_count;
+  logic [$clog2(AHEAD_DEPTH+1)-1:0]     ahead_credits;
+  logic [2:0]                           next_kind;
+
+  assign fetch = queue_any & (|ahead_credits);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-      head_kind  <= KIND_ABSENT;
-      head_read  <= 1'b0;
-      head_two   <= 1'b0;
-      head_raw   <= 1'b0;
-      head_last  <= 1'b0;
-    end else if (head_load) begin
-      head_valid <= 1'b1;
-      head_kind  <= next_kind;
-      head_read  <= ~next_kind[2] & (next_kind[1] | next_kind[0]);
-      head_two   <= next_kind == KIND_PLANE2;
-      head_raw   <= next_kind == KIND_RAW;
-      head_last  <= last_pending & (queue_read == last_index);
-    end else if (head_pop) begin
-      head_valid <= 1'b0;
+    for (int column = 0; column < 8; column++) begin
+      fetch_row[column] <= queue_kind[{queue_read[QUEUE_BITS-1:3], 3'(column)}];
+    end
+    fetch_column <= queue_read[2:0];
+    fetch_last   <= last_pending & (queue_read == last_index);
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      ahead_kind[ahead_write] <= fetch_row[fetch_column];
+      ahead_last[ahead_write] <= fetch_last;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid   <= 1'b0;
+      ahead_write   <= '0;
+      ahead_read    <= '0;
+      ahead_count   <= '0;
+      ahead_credits <= ($clog2(AHEAD_DEPTH+1))'(AHEAD_DEPTH);
+    end else begin
+      fetch_valid   <= fetch;
+      ahead_write   <= ahead_write + ($clog2(AHEAD_DEPTH))'(fetch_valid);
+      ahead_read    <= ahead_read + ($clog2(AHEAD_DEPTH))'(head_load);
+      ahead_count   <= ahead_count + ($clog2(AHEAD_DEPTH+1))'(fetch_valid) - ($clog2(AHEAD_DEPTH+1))'(head_load);
+      ahead_credits <= ahead_credits + ($clog2(AHEAD_DEPTH+1))'(head_load) - ($clog2(AHEAD_DEPTH+1))'(fetch);
+    end
+  end
+
+  assign head_load = (|ahead_count) & (~head_valid | head_pop);
+  assign next_kind = ahead_kind[ahead_read];
 
   // ================================================================
   // Head dispatch
@@ -222,42 +265,81 @@ module hzb_fetch
   logic                   leaf_take;
 
   assign split      = (EVAL_LANES == 1) & head_two;
-  assign credit_ok  = |out_credits;
   assign go         = head_valid & credit_ok & (~head_read | beat_valid);
-  assign beat_ready = head_valid & head_read & credit_ok & ~(split & ~head_half);
   assign beat_take  = beat_valid & beat_ready;
   assign first_half = go & split & ~head_half;
   assign head_pop   = go & ~first_half & (~head_raw | (raw_count == 2'd3));
   assign tile_err   = head_err | (beat_take & beat_err);
   assign leaf_take  = leaf_valid & leaf_ready;
 
+  // beat_ready is a flop, so the port's R queue does not wait on the
+  // credit and head logic. Its next value comes from the head that stays
+  // or from the look-ahead entry that replaces it, and the credit flag is
+  // formed without the credit sum, so a beat in this cycle selects late.
+  logic                   next_read;
+  logic                   next_last;
+  logic                   next_wants_beat;
+  logic                   stay_wants_beat;
+  logic                   credit_ok_next;
+
+  assign next_read       = ~next_kind[2] & (next_kind[1] | next_kind[0]);
+  assign next_last       = ahead_last[ahead_read];
+  assign next_wants_beat = (|ahead_count) & next_read & ~((EVAL_LANES == 1) & (next_kind == KIND_PLANE2));
+  assign stay_wants_beat = head_valid & head_read & ~(split & ~head_half & ~first_half);
+  assign credit_ok_next  = leaf_take | (head_pop ? (out_credits != CREDIT_BITS'(1)) : credit_ok);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_half <= 1'b0;
-      raw_count <= '0;
-      head_err  <= 1'b0;
+      head_valid <= 1'b0;
+      head_kind  <= KIND_ABSENT;
+      head_read  <= 1'b0;
+      head_two   <= 1'b0;
+      head_raw   <= 1'b0;
+      head_last  <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+      head_kind  <= next_kind;
+      head_read  <= next_read;
+      head_two   <= next_kind == KIND_PLANE2;
+      head_raw   <= next_kind == KIND_RAW;
+      head_last  <= next_last;
     end else if (head_pop) begin
-      head_half <= 1'b0;
-      raw_count <= '0;
-      head_err  <= 1'b0;
-    end else begin
-      if (first_half) begin
-        head_half <= 1'b1;
-      end
-      if (beat_take) begin
-        raw_count <= raw_count + 2'd1;
-        head_err  <= tile_err;
-      end
+      head_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      head_half   <= 1'b0;
       out_credits <= OUT_CREDITS;
+      credit_ok   <= 1'b1;
+      beat_ready  <= 1'b0;
+    end else begin
+      head_half   <= ~head_pop & (head_half | first_half);
+      out_credits <= out_credits + CREDIT_BITS'(leaf_take) - CREDIT_BITS'(head_pop);
+      credit_ok   <= credit_ok_next;
+      beat_ready  <= credit_ok_next & ((head_pop | ~head_valid) ? next_wants_beat : stay_wants_beat);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      raw_count <= '0;
+      head_err  <= 1'b0;
+    end else if (head_pop) begin
+      raw_count <= '0;
+      head_err  <= 1'b0;
+    end else if (beat_take) begin
+      raw_count <= raw_count + 2'd1;
+      head_err  <= tile_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       tile_retire <= 1'b0;
       tile_rd_err <= 1'b0;
     end else begin
-      out_credits <= out_credits + CREDIT_BITS'(leaf_take) - CREDIT_BITS'(head_pop);
       tile_retire <= head_pop;
       tile_rd_err <= head_pop & head_read & tile_err;
     end
@@ -372,19 +454,34 @@ module hzb_fetch
   logic        a_hi_larger;
   logic        a_lo_smaller;
 
-  assign take_plane = result_valid[STAGES-1] & ((result_kind[STAGES-1] == KIND_PLANE1) | (result_kind[STAGES-1] == KIND_PLANE2));
+  // kind flags of stage STAGES - 1, decoded a stage early
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_plane <= 1'b0;
+    end else begin
+      take_plane <= result_valid[STAGES-2] & ((result_kind[STAGES-2] == KIND_PLANE1) | (result_kind[STAGES-2] == KIND_PLANE2));
+    end
+  end
 
   if (EVAL_LANES > 1) begin : g_two_lanes
     assign next_a = eval_late[63:0];
     assign next_b = eval_late[127:64];
   end else begin : g_one_lane
     logic [63:0] range_first;
+    logic        second_plane;
     always_ff @(posedge clk) begin
       if (result_first[STAGES-1]) begin
         range_first <= eval_late[63:0];
       end
     end
-    assign next_a = (result_kind[STAGES-1] == KIND_PLANE2) ? range_first : eval_late[63:0];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        second_plane <= 1'b0;
+      end else begin
+        second_plane <= result_kind[STAGES-2] == KIND_PLANE2;
+      end
+    end
+    assign next_a = second_plane ? range_first : eval_late[63:0];
     assign next_b = eval_late[63:0];
   end
 

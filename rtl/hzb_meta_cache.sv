@@ -193,7 +193,6 @@ module hzb_meta_cache
   logic        s1_last;
   logic [3:0]  s1_way_valid;
   logic [19:0] s1_tag;
-  logic [1:0]  s1_quarter;
   logic [4:0]  s1_nibble;
   logic [23:0] s1_tile;
   logic [5:0]  bank_set;
@@ -223,7 +222,6 @@ module hzb_meta_cache
     s1_absent  <= iss_absent;
     s1_last    <= iss_last;
     s1_tag     <= iss_line_addr[25:6];
-    s1_quarter <= iss_nibble[6:5];
     s1_nibble  <= iss_nibble[4:0];
     s1_tile    <= iss_tile;
     bank_set   <= s0_set;
@@ -297,14 +295,28 @@ module hzb_meta_cache
     .rdata (bank_word[3])
   );
 
+  // Each bank keeps its own copy of the nibble index, loaded only when
+  // that bank is read, so the 32-to-1 select sits next to its bank.
+  logic [3:0]  bank_read;
+  logic [4:0]  bank_nibble [4];
+
+  assign bank_read = bank_ce & {4{~bank_we}};
+
+  for (genvar q = 0; q < 4; q++) begin : g_nibble_index
+    always_ff @(posedge clk) begin
+      if (bank_read[q]) begin
+        bank_nibble[q] <= s1_nibble;
+      end
+    end
+  end
+
   logic        s2_valid;
   logic        s2_lookup;
   logic        s2_absent;
   logic        s2_last;
   logic [3:0]  s2_hit;
   logic [3:0]  s2_line_err;
-  logic [1:0]  s2_quarter;
-  logic [4:0]  s2_nibble;
+  logic [3:0]  s2_read;
   logic [23:0] s2_tile;
 
   always_ff @(posedge clk) begin
@@ -312,71 +324,108 @@ module hzb_meta_cache
       s2_valid  <= 1'b0;
       s2_lookup <= 1'b0;
       s2_hit    <= '0;
+      s2_read   <= '0;
     end else begin
       s2_valid  <= s1_valid;
       s2_lookup <= s1_lookup;
       s2_hit    <= hit;
+      s2_read   <= bank_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_absent  <= s1_absent;
-    s2_last    <= s1_last;
-    s2_quarter <= s1_quarter;
-    s2_nibble  <= s1_nibble;
-    s2_tile    <= s1_tile;
+    s2_absent <= s1_absent;
+    s2_last   <= s1_last;
+    s2_tile   <= s1_tile;
     for (int way = 0; way < 4; way++) begin
       s2_line_err[way] <= tag_word[way][20];
     end
   end
 
   // ================================================================
-  // S2  state select and class
+  // S2  state nibble at each bank, lookup error
   // ================================================================
 
-  logic [127:0] s2_word;
-  logic [3:0]   s2_state;
-  logic         s2_miss;
-  logic         s2_error;
-  logic [2:0]   s2_kind;
+  logic [3:0]  s3_state [4];
+  logic        s3_valid;
+  logic [3:0]  s3_read;
+  logic        s3_absent;
+  logic        s3_error;
+  logic        s3_last;
+  logic [23:0] s3_tile;
 
-  assign s2_word  = bank_word[s2_quarter];
-  assign s2_state = s2_word[4*s2_nibble +: 4];
-  assign s2_miss  = s2_lookup & ~|s2_hit;
-  assign s2_error = s2_miss | (|(s2_hit & s2_line_err));
+  for (genvar q = 0; q < 4; q++) begin : g_nibble
+    always_ff @(posedge clk) begin
+      if (s2_read[q]) begin
+        s3_state[q] <= bank_word[q][4*bank_nibble[q] +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+      s3_read  <= '0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_read  <= s2_read;
+    end
+  end
+
+  // A miss cannot happen by construction and is classified as an error
+  always_ff @(posedge clk) begin
+    s3_absent <= s2_absent;
+    s3_error  <= (s2_lookup & ~|s2_hit) | (|(s2_hit & s2_line_err));
+    s3_last   <= s2_last;
+    s3_tile   <= s2_tile;
+  end
+
+  // ================================================================
+  // S3  bank select and class
+  // ================================================================
+
+  logic [3:0] s3_select;
+  logic [2:0] s3_kind;
 
   always_comb begin
-    if (s2_absent) begin
-      s2_kind = KIND_ABSENT;
-    end else if (s2_error) begin
-      s2_kind = KIND_ERROR;
-    end else if (s2_state == 4'd0) begin
-      s2_kind = KIND_CLEAR;
-    end else if (s2_state == 4'd1) begin
-      s2_kind = KIND_PLANE1;
-    end else if (s2_state == 4'd2) begin
-      s2_kind = KIND_PLANE2;
+    s3_select = '0;
+    for (int q = 0; q < 4; q++) begin
+      s3_select = s3_select | ({4{s3_read[q]}} & s3_state[q]);
+    end
+  end
+
+  always_comb begin
+    if (s3_absent) begin
+      s3_kind = KIND_ABSENT;
+    end else if (s3_error) begin
+      s3_kind = KIND_ERROR;
+    end else if (s3_select == 4'd0) begin
+      s3_kind = KIND_CLEAR;
+    end else if (s3_select == 4'd1) begin
+      s3_kind = KIND_PLANE1;
+    end else if (s3_select == 4'd2) begin
+      s3_kind = KIND_PLANE2;
     end else begin
-      s2_kind = KIND_RAW;
+      s3_kind = KIND_RAW;
     end
   end
 
   // ================================================================
-  // S3  class register
+  // S4  class register
   // ================================================================
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cls_valid <= 1'b0;
     end else begin
-      cls_valid <= s2_valid;
+      cls_valid <= s3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    cls_kind <= s2_kind;
-    cls_tile <= s2_tile;
-    cls_last <= s2_last;
+    cls_kind <= s3_kind;
+    cls_tile <= s3_tile;
+    cls_last <= s3_last;
   end
 
 endmodule

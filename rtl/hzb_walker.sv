@@ -58,39 +58,52 @@ module hzb_walker
   logic [25:0] pos_line_addr;
   logic [23:0] pos_tile;
 
-  logic [11:0] pos_tx;
-  logic [11:0] pos_ty;
+  logic        last_column;
+  logic        last_row;
   logic        pos_absent;
   logic        block_end;
   logic        row_end;
   logic        pos_last;
   logic        line_ready;
+  logic        line_step;
 
-  assign pos_tx     = {pos_bx, pos_m[4], pos_m[2], pos_m[0]};
-  assign pos_ty     = {pos_by, pos_m[5], pos_m[3], pos_m[1]};
-  assign pos_absent = (pos_tx > width_m1) | (pos_ty > height_m1);
+  // A tile lies outside the surface only in the last block column or row,
+  // so flags for those replace the full 12-bit compares.
+  assign pos_absent = (last_column & ({pos_m[4], pos_m[2], pos_m[0]} > width_m1[2:0]))
+                    | (last_row & ({pos_m[5], pos_m[3], pos_m[1]} > height_m1[2:0]));
   assign block_end  = &pos_m;
-  assign row_end    = pos_bx == last_bx;
-  assign pos_last   = block_end & row_end & (pos_by == last_by);
-  assign line_ready = pos_line < lines_filled;
+  assign row_end    = last_column;
+  assign pos_last   = block_end & last_column & last_row;
 
   // ================================================================
   // Issue credits
   // ================================================================
 
+  // Each count keeps a flag of being above zero, formed from the count
+  // before the update, so issue does not wait on a count compare.
   logic [TILE_CREDIT_BITS-1:0] tile_credits;
   logic [READ_CREDIT_BITS-1:0] read_credits;
+  logic                        tile_any;
+  logic                        read_any;
   logic                        issue;
 
-  assign issue = walking & slot_free & (|tile_credits) & (|read_credits) & (pos_absent | line_ready);
+  assign issue = walking & slot_free & tile_any & read_any & (pos_absent | line_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_credits <= TILE_CREDITS;
       read_credits <= READ_CREDITS;
+      tile_any     <= 1'b1;
+      read_any     <= 1'b1;
     end else begin
-      tile_credits <= tile_credits + TILE_CREDIT_BITS'(tile_retire) - TILE_CREDIT_BITS'(issue);
+      if (tile_retire & ~issue) begin
+        tile_credits <= tile_credits + TILE_CREDIT_BITS'(1);
+      end else if (issue & ~tile_retire) begin
+        tile_credits <= tile_credits - TILE_CREDIT_BITS'(1);
+      end
       read_credits <= read_credits + READ_CREDIT_BITS'(read_release) - READ_CREDIT_BITS'(issue);
+      tile_any     <= tile_retire | (issue ? (tile_credits != TILE_CREDIT_BITS'(1)) : tile_any);
+      read_any     <= (|read_release) | (issue ? (read_credits != READ_CREDIT_BITS'(1)) : read_any);
     end
   end
 
@@ -125,6 +138,31 @@ module hzb_walker
       if (block_end & pos_odd) begin
         pos_line <= pos_line + 18'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_column <= 1'b0;
+      last_row    <= 1'b0;
+    end else if (walk_start) begin
+      last_column <= last_bx == 9'd0;
+      last_row    <= last_by == 9'd0;
+    end else if (issue & block_end) begin
+      last_column <= row_end ? (last_bx == 9'd0) : (pos_bx + 9'd1 == last_bx);
+      last_row    <= row_end ? (pos_by + 9'd1 == last_by) : last_row;
+    end
+  end
+
+  // The line count is compared a cycle late. It only grows during a walk,
+  // so a late count can only hold a position back by one cycle.
+  assign line_step = issue & block_end & pos_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst | walk_start) begin
+      line_ready <= 1'b0;
+    end else begin
+      line_ready <= line_step ? (pos_line + 18'd1 < lines_filled) : (pos_line < lines_filled);
     end
   end
 
@@ -183,6 +221,10 @@ module hzb_walker
   logic [8:0]            pf_bx_next;
   logic [9:0]            pf_by_next;
   logic [AHEAD_BITS-1:0] pf_ahead_next;
+  logic                  pf_rows_left;
+  logic                  pf_rows_left_taken;
+  logic                  pf_room;
+  logic                  pf_room_taken;
 
   assign pf_take       = pf_valid & pf_ready;
   assign pf_row_last   = pf_bx == last_bx;
@@ -212,13 +254,27 @@ module hzb_walker
 
   assign pf_ahead_next = pf_ahead + AHEAD_BITS'(pf_take) - AHEAD_BITS'(line_passed);
 
+  // Both outcomes of a take are compared ahead, and the take selects.
+  always_comb begin
+    pf_rows_left = pf_by <= {1'b0, last_by};
+    if (pf_row_second || (pf_row_last && last_bx != 9'd0)) begin
+      pf_rows_left_taken = (pf_by + 10'd1) <= {1'b0, last_by};
+    end else if (pf_row_last) begin
+      pf_rows_left_taken = (pf_by + 10'd2) <= {1'b0, last_by};
+    end else begin
+      pf_rows_left_taken = pf_rows_left;
+    end
+    pf_room       = (pf_ahead - AHEAD_BITS'(line_passed)) < AHEAD_LIMIT;
+    pf_room_taken = (pf_ahead + AHEAD_BITS'(1) - AHEAD_BITS'(line_passed)) < AHEAD_LIMIT;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pf_valid <= 1'b0;
     end else if (walk_start) begin
       pf_valid <= 1'b1;
     end else begin
-      pf_valid <= walking & (pf_by_next <= {1'b0, last_by}) & (pf_ahead_next < AHEAD_LIMIT);
+      pf_valid <= walking & (pf_take ? (pf_rows_left_taken & pf_room_taken) : (pf_rows_left & pf_room));
     end
   end
 

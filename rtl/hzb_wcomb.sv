@@ -56,6 +56,10 @@ module hzb_wcomb (
     logic [2:0]    count;
     logic          waiting;
     logic [25:0]   address;
+    logic [25:0]   base;
+    logic [2:0]    address_full;
+    logic [3:0]    address_step;
+    logic          taken;
 
     assign pad[level]   = draining & ~waiting & (count != 3'd0);
     assign shift[level] = node_valid[level] | pad[level];
@@ -84,12 +88,36 @@ module hzb_wcomb (
       end
     end
 
-    // line address, bits 31:6
+    // Line address, bits 31:6. It steps in the cycle after a hand-off,
+    // which is early enough because a level fills its next line in eight
+    // shifts at the least. It counts in parts of 8, 8, 8 and 2 bits, and a
+    // part steps when flags registered with the address show the parts
+    // below it all ones, so no carry runs past eight bits in a cycle.
+    assign base         = level_base[32*level+6 +: 26];
+    assign address_step = {&address_full, &address_full[1:0], address_full[0], 1'b1};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        taken <= 1'b0;
+      end else begin
+        taken <= take[level];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (walk_start) begin
-        address <= level_base[32*level+6 +: 26];
-      end else if (take[level]) begin
-        address <= address + 26'd1;
+        address      <= base;
+        address_full <= {&base[23:16], &base[15:8], &base[7:0]};
+      end else if (taken) begin
+        for (int part = 0; part < 3; part++) begin
+          if (address_step[part]) begin
+            address[8*part +: 8] <= address[8*part +: 8] + 8'd1;
+            address_full[part]   <= &address[8*part+1 +: 7] & ~address[8*part];
+          end
+        end
+        if (address_step[3]) begin
+          address[25:24] <= address[25:24] + 2'd1;
+        end
       end
     end
 
