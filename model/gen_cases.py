@@ -175,6 +175,83 @@ def raw_mixed(rng):
     return rng.choices((raw_unit, raw_special, raw_wild), (5, 4, 1))[0](rng)
 
 
+def raw_clustered(rng):
+    """Words of one exponent that share every mantissa bit above a random one."""
+    top = rng.randint(1, 23)
+    base = rng.randint(0, hzb.ONE - 1) & ~((1 << top) - 1)
+    return [base | rng.getrandbits(top) for _ in range(64)]
+
+
+HALF_WORDS = (0x0000, 0x8000, 0x3F7F, 0x3F00, 0x7F80, 0xFF80, 0x7FC0, 0xFFC0, 0x7F7F, 0x807F)
+
+
+def raw_halves(rng):
+    """Words whose upper halves repeat, across signs, infinities and NaNs."""
+    halves = rng.sample(HALF_WORDS, 2)
+    return [(rng.choice(halves) << 16) | rng.getrandbits(16) for _ in range(64)]
+
+
+# In a ladder tile one lane raises its word by one bit in each later beat
+# and another lane lowers it, while every other word keeps the base value.
+# Each compare that must move a lane then differs in that one bit, and the
+# tile's bounds are those two lanes' ends. Over the tiles every bit below
+# 30 is stepped once in each lane and direction.
+LADDER_BITS = tuple((j + 20, j + 10, j) for j in range(10))
+
+
+def ladder_tile(rng, up_lane, up_bits, down_lane, down_bits):
+    while True:
+        base = rng.randint(0, hzb.ONE - 1)
+        for bit in up_bits:
+            base &= ~(1 << bit)
+        for bit in down_bits:
+            base |= 1 << bit
+        top = base | sum(1 << bit for bit in up_bits)
+        if top < hzb.ONE:
+            break
+    words = [base] * 64
+    up = down = base
+    for beat, (rise, fall) in enumerate(zip(up_bits, down_bits), start=1):
+        up |= 1 << rise
+        down &= ~(1 << fall)
+        words[16 * beat + up_lane] = up
+        words[16 * beat + down_lane] = down
+    return words
+
+
+def ladder_tiles(rng):
+    tiles = []
+    for lane in range(16):
+        for step, bits in enumerate(LADDER_BITS):
+            down = LADDER_BITS[(step + 5) % len(LADDER_BITS)]
+            tiles.append(ladder_tile(rng, lane, bits, (lane + 8) % 16, down))
+
+    # bit 30 splits [0, 1] from 2.0 and above, which clamp to 1.0
+    below = 0x3F40_0000
+    above = below | 1 << 30
+    for lane in range(16):
+        words = [below] * 64
+        words[16 + lane] = above
+        tiles.append(words)
+        words = [above] * 64
+        words[16 + lane] = below
+        tiles.append(words)
+    return tiles
+
+
+def raw_close(rng):
+    return rng.choice((raw_clustered, raw_halves))(rng)
+
+
+def raw_sequence(tiles, then):
+    """Hand out the given tiles in order, then tiles from another generator."""
+    queue = list(tiles)
+
+    def generate(rng):
+        return queue.pop(0) if queue else then(rng)
+    return generate
+
+
 # ================================================================
 # State policies
 # ================================================================
@@ -431,6 +508,11 @@ def case_raw():
     case.command(full, clear=hzb.ONE)
     mostly = case.surface(20, 13, mix(clear=1, plane1=1, plane2=1, raw=12))
     case.command(mostly, clear=0x3E80_0000)
+
+    ladders = ladder_tiles(case.rng)
+    close = raw_sequence(ladders, raw_close)
+    cluster = case.surface(20, 16, mix(raw=1), raws=close)
+    case.command(cluster, clear=hzb.ONE, note=f"20x16 tiles, {len(ladders)} lane ladders, then close words")
     return case
 
 

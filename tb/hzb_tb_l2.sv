@@ -37,6 +37,14 @@ module hzb_tb_l2 (
   // hold a B response at most this long for the next command's reads
   localparam int HOLD_LIMIT = 4000;
 
+  // AW and W open one cycle in SLOW_PACE while write_slow runs
+  localparam int SLOW_PACE = 12;
+
+  // fill pair of review case S1
+  localparam int PAIR_EARLY = 10;
+  localparam int PAIR_AFTER = 40;
+  localparam int PAIR_LIMIT = 64;
+
   longint cycle = 0;
 
   // ================================================================
@@ -58,6 +66,19 @@ module hzb_tb_l2 (
   logic [1:0] b_code  [$];
   int         b_cmd   [$];
   int         b_after [$];
+
+  // Review case S1. Once armed, the first fill requested is due
+  // PAIR_DELAY cycles after the arming, near the end of the write stall,
+  // and the second PAIR_EARLY cycles after its AR. ID 1 returns in
+  // order, so the early fill waits behind the late one and both leave
+  // back to back. Depth beats are held from the arming until the pair is
+  // taken, and fill_first ranks them below fills, so the pair also
+  // passes the next ID 0 beat.
+  int        pair_state = 0;
+  longint    pair_due   = 0;
+  bit [25:0] pair_line [2];
+
+  bit write_open = 1;
 
   // ================================================================
   // Helpers
@@ -114,8 +135,12 @@ module hzb_tb_l2 (
     return 0;
   endfunction
 
+  function automatic bit pair_holds();
+    return pair_state != 0 && cycle < pair_due + PAIR_LIMIT;
+  endfunction
+
   function automatic int pick_reader();
-    bit ready0 = read_line[0].size() > 0 && read_due[0][0] <= cycle;
+    bit ready0 = read_line[0].size() > 0 && read_due[0][0] <= cycle && !pair_holds();
     bit ready1 = read_line[1].size() > 0 && read_due[1][0] <= cycle;
     if (burst_id >= 0)
       return burst_id;
@@ -147,6 +172,9 @@ module hzb_tb_l2 (
     b_code.delete();
     b_cmd.delete();
     b_after.delete();
+    pair_state       = 0;
+    write_stall      = 0;
+    write_slow       = 0;
     l2_aw_unpaired   = 0;
     l2_aw_stalled    = 0;
     l2_reads_waiting = 0;
@@ -162,6 +190,7 @@ module hzb_tb_l2 (
     int           latency;
     int           index;
     int           owner;
+    longint       due;
     bit [25:0]    line;
     logic [1:0]   code;
     logic [31:0]  address;
@@ -182,6 +211,17 @@ module hzb_tb_l2 (
     end else begin
       cycle++;
 
+      if (fill_pair && pair_state == 0) begin
+        pair_state    = 1;
+        pair_due      = cycle + PAIR_DELAY;
+        pair_taken    = 0;
+        pair_in_stall = 1;
+        pair_ahead    = 0;
+        fill_pair     = 0;
+        if (trace)
+          $display("trace %0d: fill pair armed, due in %0d cycles", core_cycle, PAIR_DELAY);
+      end
+
       // read requests
       if (arvalid && arready) begin
         id      = int'(arid[0]);
@@ -195,9 +235,23 @@ module hzb_tb_l2 (
           else if (!mem.exists(line))
             note($sformatf("read of line %h, which the case file does not list", {line, 6'd0}));
         end
+        due = cycle + latency;
+        if (id == 1 && pair_state == 1) begin
+          due          = pair_due;
+          pair_line[0] = araddr[31:6];
+          pair_state   = 2;
+        end else if (id == 1 && pair_state == 2) begin
+          due          = cycle + PAIR_EARLY;
+          pair_line[1] = araddr[31:6];
+          pair_state   = 3;
+        end else if (id == 1 && pair_state == 3 && due < pair_due + PAIR_AFTER) begin
+          due = pair_due + PAIR_AFTER;
+        end
+        if (trace && id == 1 && pair_state >= 2)
+          $display("trace %0d: fill of %h due in %0d cycles", core_cycle, araddr, due - cycle);
         read_line[id].push_back(araddr[31:6]);
         read_beats[id].push_back(beats);
-        read_due[id].push_back(cycle + latency);
+        read_due[id].push_back(due);
         read_err[id].push_back(code);
         check_read(id, araddr, arlen, cycle);
         l2_last_read  = core_cycle;
@@ -210,6 +264,15 @@ module hzb_tb_l2 (
         beat_sent[id]++;
         if (id == 1)
           fill_data_taken(cycle);
+        if (id == 1 && pair_state == 3 && read_line[1][0] == pair_line[pair_taken]) begin
+          pair_cycle[pair_taken] = core_cycle;
+          pair_in_stall          = pair_in_stall && write_stall > 0;
+          if (pair_taken == 1) begin
+            pair_ahead = read_line[0].size() > 0 && read_due[0][0] <= cycle;
+            pair_state = 0;
+          end
+          pair_taken++;
+        end
         if (beat_sent[id] == read_beats[id][0]) begin
           void'(read_line[id].pop_front());
           void'(read_beats[id].pop_front());
@@ -282,8 +345,14 @@ module hzb_tb_l2 (
         end
       end
 
-      awready <= !aw_hold && channel_open(0);
-      wready  <= !w_hold && channel_open(1);
+      if (write_stall > 0)
+        write_stall--;
+      else if (write_slow > 0)
+        write_slow--;
+      write_open = write_stall == 0 && (write_slow == 0 || cycle % SLOW_PACE == 0);
+
+      awready <= !aw_hold && write_open && channel_open(0);
+      wready  <= !w_hold && write_open && channel_open(1);
       arready <= channel_open(2);
 
       l2_aw_unpaired   = aw_queue.size();

@@ -56,6 +56,9 @@ package hzb_tb_pkg;
   bit done_random    = 0;
   bit b_pauses       = 0;
   bit timing_checks  = 1;
+  int write_stall    = 0;
+  int write_slow     = 0;
+  bit fill_pair      = 0;
 
   // The hit latency shows at the ports as the time from the R beat of a
   // command's first metadata fill to the AR of its first depth read. The
@@ -70,6 +73,13 @@ package hzb_tb_pkg;
   // a cycle since then, and this slack for the pipeline and read queue
   // between issue and AR.
   localparam int WALK_SLACK = 64;
+
+  // Review case S1: the held fill is due PAIR_DELAY cycles after the
+  // pair is armed, and AW and W stall for PAIR_STALL cycles up to
+  // PAIR_LEAD cycles after it.
+  localparam int PAIR_DELAY = 1200;
+  localparam int PAIR_STALL = 600;
+  localparam int PAIR_LEAD  = 20;
 
   // ================================================================
   // Observations shared by the models
@@ -89,6 +99,12 @@ package hzb_tb_pkg;
   int     fills_checked    = 0;
   int     statuses_checked = 0;
   int     ring_accesses    = 0;
+
+  // fill pair of review case S1, as the L2 model returned it
+  int     pair_taken       = 0;
+  longint pair_cycle [2]   = '{0, 0};
+  bit     pair_in_stall    = 0;
+  bit     pair_ahead       = 0;
 
   // ================================================================
   // Case data

@@ -9,10 +9,14 @@ module ymir_hzb_tb;
   import hzb_tb_pkg::*;
 
   localparam realtime RESET_MIN   = 16.0;
+  localparam realtime RESET_LONG  = 400.0;
   localparam realtime START_RESET = 24.3;
   localparam realtime RING_PERIOD = 4.0;
   localparam realtime RING_PHASE  = 1.337;
   localparam int      STALL_LIMIT = 20000;
+  localparam int      SLOW_START  = 512;
+  localparam int      SLOW_SPAN   = 4000;
+  localparam int      PAIR_LINES  = 8;
 
   localparam int          REG_ID      = 'h000;
   localparam int          REG_STATUS  = 'h004;
@@ -328,9 +332,9 @@ module ymir_hzb_tb;
   // Resets
   // ================================================================
 
-  // Core reset of the minimum length, falling between two edges. The
-  // post command waits in the ROP model for the first cycle after.
-  task automatic core_reset(input int post, input bit with_ring);
+  // Core reset falling between two edges. The post command waits in the
+  // ROP model for the first cycle after.
+  task automatic core_reset(input int post, input bit with_ring, input realtime length);
     @(posedge core_clk);
     #(0.3);
     core_rst_n = 1'b0;
@@ -343,7 +347,7 @@ module ymir_hzb_tb;
     scratch_values = '{32'd0};
     if (post >= 0)
       rop_send.push_back(post);
-    #(RESET_MIN);
+    #(length);
     core_rst_n = 1'b1;
     if (with_ring)
       ring_rst_n = 1'b1;
@@ -592,6 +596,44 @@ module ymir_hzb_tb;
     end while (pending);
   endtask
 
+  // A slow write path and review case S1. Once the first command has
+  // written SLOW_START level-0 lines, AW and W open one cycle in twelve
+  // for SLOW_SPAN cycles. Level 0 then fills a line between two writes
+  // and is taken first, so full lines of levels 2 and 3 wait while later
+  // nodes arrive below them. S1 is armed once the second command has
+  // requested its first eight metadata lines. The walk then has only
+  // those lines to run on and the depth beats are held (hzb_tb_l2), so
+  // it fills the tile queue and stops there. The write stall stops the
+  // merger, and the next two fills return back to back near its end.
+  task automatic run_conflict();
+    foreach (cmds[i])
+      rop_send.push_back(i);
+    while (cmds[0].level0_writes < SLOW_START && cmds[0].state != CMD_DONE) begin
+      @(posedge core_clk);
+      stall_check();
+    end
+    write_slow = SLOW_SPAN;
+    while (cmds[1].fills_left > cmds[1].meta_lines - PAIR_LINES && cmds[1].state != CMD_DONE) begin
+      @(posedge core_clk);
+      stall_check();
+    end
+    fill_pair = 1;
+    repeat (PAIR_DELAY + PAIR_LEAD - PAIR_STALL)
+      @(posedge core_clk);
+    write_stall = PAIR_STALL;
+    wait_idle();
+    if (pair_taken < 2)
+      fail($sformatf("review case S1: %0d of the two held fills returned", pair_taken));
+    else if (pair_cycle[1] != pair_cycle[0] + 1 || !pair_ahead || !pair_in_stall)
+      fail($sformatf("review case S1: fills taken in cycles %0d and %0d, %0s a depth beat due, %0s the write stall",
+                     pair_cycle[0], pair_cycle[1], pair_ahead ? "ahead of" : "without",
+                     pair_in_stall ? "inside" : "outside"));
+    else
+      $display("review case S1: fills back to back in cycles %0d and %0d, ahead of a depth beat, in the write stall",
+               pair_cycle[0], pair_cycle[1]);
+    check_registers(counters_since(0.0), "after the run");
+  endtask
+
   task automatic run_ring();
     int        first;
     int        count;
@@ -721,7 +763,7 @@ module ymir_hzb_tb;
       wait (ring_stopped);
       if (moment % 2 == 0) begin
         fork
-          core_reset(post, 0);
+          core_reset(post, 0, RESET_MIN);
           begin
             #(9.0);
             judged_access(moment == 0 ? 0 : 2);
@@ -735,7 +777,7 @@ module ymir_hzb_tb;
             wait (ring_headers > seen);
             repeat (moment)
               @(posedge ring_clk);
-            core_reset(post, 0);
+            core_reset(post, 0, RESET_MIN);
           end
         join
       end
@@ -754,6 +796,63 @@ module ymir_hzb_tb;
     ring_stop = 1;
     wait (ring_stopped);
     check_registers(counters_since(0.0), "after the last core reset");
+
+    for (int offset = 0; offset < 4; offset++)
+      long_core_reset(offset);
+    check_registers(counters_since(0.0), "after the long core resets");
+  endtask
+
+  // A long core reset falls 0 to 3 ring cycles after the header of a
+  // SCRATCH write, so the ring may have raised its request already, and a
+  // read of ID starts well inside the reset. Both must be answered ERROR
+  // before the reset ends, since the ring abandons a request once it sees
+  // the core in reset and does not wait for the core to return.
+  task automatic long_core_reset(input int offset);
+    bit          got [2];
+    bit          err [2];
+    logic [31:0] value;
+    realtime     start [2];
+    realtime     finish [2];
+    realtime     later;
+    int          falls;
+    int          seen;
+    int          made;
+    string       what [2] = '{"SCRATCH write on the reset edge", "ID read inside the reset"};
+
+    falls = core_fall.size();
+    seen  = ring_headers;
+    made  = 1;
+    fork
+      begin
+        reg_access(1, REG_SCRATCH, $urandom, got[0], err[0], value, start[0], finish[0]);
+        wait (core_fall.size() > falls);
+        later = core_fall[$] + RESET_LONG / 4;
+        if ($realtime < later) begin
+          #(later - $realtime);
+          reg_access(0, REG_ID, 0, got[1], err[1], value, start[1], finish[1]);
+          made = 2;
+        end
+      end
+      begin
+        wait (ring_headers > seen);
+        repeat (offset)
+          @(posedge ring_clk);
+        core_reset(-1, 0, RESET_LONG);
+      end
+    join
+    if (trace)
+      $display("trace: long core reset %0.3f to %0.3f ns, responses at %0.3f and %0.3f ns",
+               core_fall[$], core_rise[$], finish[0], finish[1]);
+    for (int i = 0; i < made; i++) begin
+      if (!got[i])
+        fail($sformatf("no response to the %s, %0d ring cycles after the header", what[i], offset));
+      else if (!err[i])
+        fail($sformatf("OK response to the %s, %0d ring cycles after the header", what[i], offset));
+      else if (finish[i] >= core_rise[$])
+        fail($sformatf("ERROR response to the %s at %0.3f ns, after the core reset ended at %0.3f ns",
+                       what[i], finish[i], core_rise[$]));
+    end
+    reg_expect(REG_SCRATCH, "SCRATCH after a failed write in a core reset", 32'd0);
   endtask
 
   task automatic run_reset_ring();
@@ -853,7 +952,7 @@ module ymir_hzb_tb;
     end
     repeat (200)
       @(posedge core_clk);
-    core_reset(post, 1);
+    core_reset(post, 1, RESET_MIN);
     wait_command(post);
     for (int i = 0; i < cmds.size(); i++)
       if (cmds[i].state == CMD_WAITING)
@@ -977,6 +1076,7 @@ module ymir_hzb_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
+      "conflict":   run_conflict();
       default:      run_plain();
     endcase
 
