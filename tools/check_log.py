@@ -19,6 +19,17 @@ PATTERNS = {
 }
 
 
+# Known warnings that are no constraint fault, each with its reason
+ACCEPTED = [
+    # the macros have a typical view only, read once for each corner
+    r"\[WARNING STA-1140\] \S+/fakeram[\w]*\.lib: a library named fakeram\w* was read before",
+    # the kit's fast RVT library of simple gates is a later release whose
+    # XOR and XNOR arcs are grouped otherwise than in the slow one
+    r"\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/X(N)?OR2x[12]_ASAP7_75t_R A to Y: "
+    r"the linked cell has no such group",
+]
+
+
 def main():
     if len(sys.argv) != 3 or sys.argv[1] not in PATTERNS:
         sys.exit(__doc__)
@@ -30,7 +41,8 @@ def main():
     if not lines:
         sys.exit("check_log.py: %s is empty" % path)
 
-    found = [line for line in lines if any(re.search(p, line) for p in PATTERNS[kind])]
+    found = [line for line in lines if any(re.search(p, line) for p in PATTERNS[kind])
+             and not any(re.search(p, line) for p in ACCEPTED)]
     for line in found[:30]:
         print("check_log.py: %s" % line)
     if found:

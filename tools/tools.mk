@@ -27,6 +27,10 @@ PLACE_AND_ROUTE = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 # ================================================================
 SIMULATE = $(SIM_TOOL) sim
 
+# Four-state run without specify blocks, for RTL and netlists with the
+# kit's cell models: $(call SIMULATE_FOUR_STATE,TOP,THREADS,INCLUDE_DIRS,FILES)
+SIMULATE_FOUR_STATE = $(SIMULATE) -nospecify --threads $(2) --top $(1) $(addprefix +incdir+,$(3)) $(4)
+
 # ================================================================
 # Equivalence
 # ================================================================
