@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# Makefile  Build of ymir_hzb from RTL to placement
+# Makefile  Build of ymir_hzb from RTL to GDS
 # ----------------------------------------------------------------
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -38,6 +38,13 @@ CELL_LIBS  := $(foreach f,$(FLAVORS),$(LIB_DIR)/asap7sc7p5t_AO_$(f)VT_SS_nldm_21
                                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(f)VT_SS_nldm_211120.lib.gz \
                                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(f)VT_SS_nldm_220123.lib)
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+
+# Fast corner for hold from the clock tree on; the macros have their typical view only
+FAST_CELL_LIBS := $(foreach f,$(FLAVORS),$(LIB_DIR)/asap7sc7p5t_AO_$(f)VT_FF_nldm_211120.lib.gz \
+                                         $(LIB_DIR)/asap7sc7p5t_INVBUF_$(f)VT_FF_nldm_220122.lib.gz \
+                                         $(LIB_DIR)/asap7sc7p5t_OA_$(f)VT_FF_nldm_211120.lib.gz \
+                                         $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(f)VT_FF_nldm_211120.lib.gz \
+                                         $(LIB_DIR)/asap7sc7p5t_SEQ_$(f)VT_FF_nldm_220123.lib)
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach f,$(FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.lef)
 MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
@@ -49,7 +56,7 @@ SITE         := asap7sc7p5t
 TAP_CELL     := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
 
-export TOP THREADS PLATFORM_DIR CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
+export TOP THREADS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
 
 # ================================================================
 # Stages
@@ -57,6 +64,9 @@ export TOP THREADS PLATFORM_DIR CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LE
 SYNTH_DIR := $(RUN)/synth
 FP_DIR    := $(RUN)/floorplan
 PLACE_DIR := $(RUN)/place
+CTS_DIR   := $(RUN)/cts
+ROUTE_DIR := $(RUN)/route
+FINAL_DIR := $(RUN)/final
 EQUIV_DIR := $(RUN)/equiv
 LOG_DIR   := $(RUN)/logs
 
@@ -65,13 +75,22 @@ FP_DB         := $(FP_DIR)/$(TOP).odb
 PLACE_DB      := $(PLACE_DIR)/$(TOP).odb
 PLACE_DEF     := $(PLACE_DIR)/$(TOP).def
 PLACE_NETLIST := $(PLACE_DIR)/$(TOP).v
+CTS_DB        := $(CTS_DIR)/$(TOP).odb
+CTS_DEF       := $(CTS_DIR)/$(TOP).def
+ROUTE_DB      := $(ROUTE_DIR)/$(TOP).odb
+ROUTE_DEF     := $(ROUTE_DIR)/$(TOP).def
+FINAL_DB      := $(FINAL_DIR)/$(TOP).odb
+FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 
 STAMP = python3 flow/stamp.py
 timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(2).time
 
 .PHONY: all synth floorplan place cts route final equiv early check-floorplan check-floorplan-bad check-flow-bad \
+        port-skew port-skew-bad \
         ci-flow clean FORCE
-all: place
+all: final
 
 # ---------------- synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -106,7 +125,7 @@ floorplan: $(FP_DB)
 
 # ---------------- placement
 $(PLACE_DIR)/inputs.sha: FORCE | $(FP_DB)
-	@$(STAMP) $@ $(FP_DB) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl \
+	@$(STAMP) $@ $(FP_DB) $(FUNC_SDC) flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/libraries.tcl \
 	    flow/check_macros.tcl flow/check_constraints.tcl tools/tools.mk
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha
@@ -118,22 +137,74 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha
 
 place: $(PLACE_DB)
 
-# ---------------- later stages
-cts route final:
-	@echo "$@: not written yet" && false
+# ---------------- clock tree and timing repair
+$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DB)
+	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl flow/report_paths.tcl flow/libraries.tcl \
+	    flow/check_macros.tcl flow/check_constraints.tcl tools/tools.mk -- $(FAST_CELL_LIBS)
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	@mkdir -p $(CTS_DIR)/reports $(LOG_DIR)
+	@$(call timed,IN_DB=$(PLACE_DB) SDC=$(FUNC_SDC) REPORTS=$(CTS_DIR)/reports OUT_DB=$@.tmp OUT_DEF=$(CTS_DEF) \
+	    $(PLACE_AND_ROUTE) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log,cts)
+	python3 tools/check_log.py layout $(LOG_DIR)/cts.log
+	mv $@.tmp $@
+
+cts: $(CTS_DB)
+
+# ---------------- routing
+$(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DB)
+	@$(STAMP) $@ $(CTS_DB) $(FUNC_SDC) flow/route.tcl flow/report_paths.tcl flow/libraries.tcl \
+	    flow/check_macros.tcl flow/check_constraints.tcl tools/tools.mk
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
+	@mkdir -p $(ROUTE_DIR)/reports $(LOG_DIR)
+	@$(call timed,IN_DB=$(CTS_DB) SDC=$(FUNC_SDC) REPORTS=$(ROUTE_DIR)/reports OUT_DB=$@.tmp OUT_DEF=$(ROUTE_DEF) \
+	    $(PLACE_AND_ROUTE) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log,route)
+	python3 tools/check_log.py layout $(LOG_DIR)/route.log
+	mv $@.tmp $@
+
+route: $(ROUTE_DB)
+
+# ---------------- fill, views for sign-off, GDS and picture
+# The kit ships no layout of its fakeram macros, so their cells stay empty in the GDS
+CELL_GDS   := $(foreach f,$(FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+MACRO_GDS  := $(wildcard $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds))
+EMPTY_GDS  := fakeram.*
+LAYERS_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+FINAL_PNG  := $(FINAL_DIR)/$(TOP).png
+
+$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DB)
+	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/final.tcl flow/merge_gds.py flow/layout_image.tcl \
+	    flow/report_paths.tcl flow/libraries.tcl flow/check_macros.tcl tools/tools.mk -- $(CELL_GDS) $(MACRO_GDS)
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+	@mkdir -p $(FINAL_DIR)/reports $(LOG_DIR)
+	@$(call timed,IN_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) REPORTS=$(FINAL_DIR)/reports OUT_DB=$@.tmp OUT_DEF=$(FINAL_DEF) \
+	    OUT_NETLIST=$(FINAL_NETLIST) $(PLACE_AND_ROUTE) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log,final)
+	python3 tools/check_log.py layout $(LOG_DIR)/final.log
+	python3 flow/merge_gds.py --def $(FINAL_DEF) --lyt $(LAYERS_LYT) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) $(MACRO_GDS) --allow-empty '$(EMPTY_GDS)' --out $(FINAL_GDS) 2>&1 | tee $(LOG_DIR)/gds.log
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(FINAL_DEF) OUT_PNG=$(FINAL_PNG) \
+	    openroad -exit -no_splash -threads $(THREADS) flow/layout_image.tcl > $(LOG_DIR)/image.log 2>&1
+	mv $@.tmp $@
+
+final: $(FINAL_DB)
 
 # ================================================================
 # Checks
 # ================================================================
 # Placed design against the floorplan and scan targets
+# Every flavour's LEF, so that the check sizes a cell of any threshold voltage
+CHECK_LEFS := $(TECH_LEF) $(foreach f,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.lef) $(MACRO_LEFS)
+
 check-floorplan: $(PLACE_DB)
-	python3 flow/check_floorplan.py --def $(PLACE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	python3 flow/check_floorplan.py --def $(PLACE_DEF) --lef $(CHECK_LEFS)
 
 # The same check must fail on a damaged copy of the placed design
 check-floorplan-bad: $(PLACE_DB)
 	@mkdir -p $(RUN)/tests
 	python3 tests/cases/bad_floorplan.py $(PLACE_DEF) $(RUN)/tests/bad.def
-	@if python3 flow/check_floorplan.py --def $(RUN)/tests/bad.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	@if python3 flow/check_floorplan.py --def $(RUN)/tests/bad.def --lef $(CHECK_LEFS) \
 	        > $(RUN)/tests/bad.log 2>&1; then \
 	    echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi
 	python3 tests/cases/bad_floorplan.py --expect $(RUN)/tests/bad.log
@@ -147,6 +218,19 @@ check-flow-bad: $(PLACE_DB)
 	    > $(RUN)/tests/bad_constraints.log 2>&1
 	@if python3 tools/check_log.py layout $(RUN)/tests/bad_constraints.log; then \
 	    echo "check-flow-bad: the log check passed constraints that match nothing"; exit 1; fi
+
+# Spread of the port registers around the mean clock arrival, and insertion delay
+SKEW_REPORT := $(CTS_DIR)/reports/port_skew.rpt
+port-skew: $(CTS_DB)
+	IN_DB=$(CTS_DB) SDC=$(FUNC_SDC) SKEW_REPORT=$(SKEW_REPORT) $(PLACE_AND_ROUTE) flow/port_skew.tcl \
+	    2>&1 | tee $(LOG_DIR)/port_skew.log
+	@cat $(SKEW_REPORT)
+
+# The same report must refuse a port register whose clock comes late
+port-skew-bad: $(CTS_DB)
+	@mkdir -p $(RUN)/tests
+	IN_DB=$(CTS_DB) SDC=$(FUNC_SDC) SKEW_REPORT=$(RUN)/tests/bad_port_skew.rpt $(PLACE_AND_ROUTE) \
+	    tests/cases/bad_port_skew.tcl 2>&1 | tee $(RUN)/tests/bad_port_skew.log
 
 # Last netlist of the flow against the RTL
 equiv: $(PLACE_DB)
@@ -169,3 +253,32 @@ clean:
 	rm -rf $(RUN)
 
 FORCE:
+include checks/checks.mk
+
+# ================================================================
+# Model, bench and CI
+# ================================================================
+SIGNOFF_JOBS ?= 4
+
+.PHONY: model-test ci-bench ci signoff own-checks
+
+# Reference model self-test and case files up to date
+model-test:
+	cd model && python3 -m unittest -q test_model
+	python3 model/gen_cases.py --check
+
+# Locked limits, design, bench, coverage and mutants by the sign-off command
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci \
+	    -j $(SIGNOFF_JOBS) -D design=$(DESIGN_JSON) -D run=$(RUN)
+
+ci: model-test ci-bench ci-flow
+
+# ================================================================
+# Full rebuild and sign-off
+# ================================================================
+own-checks: final check-floorplan port-skew scan-shift four-state
+
+signoff: own-checks
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) \
+	    -D design=$(DESIGN_JSON) -D run=$(RUN)

@@ -108,9 +108,12 @@ set_false_path -hold                             -from [get_clocks ring_clk] -to
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold                             -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# The resets are asserted and released at any time and enter only the
-# first stage of their own two-flop synchronizer, so they are bounded
-# to one core period and have no hold check.
+# The resets are asserted and released at any time. Each clears both
+# flops of its own reset synchronizer asynchronously and reaches the other
+# domain only at the first stage of that side's two-flop synchronizer, so
+# release is resolved by the second stage. Recovery at the clear pins and
+# the path into the other synchronizer are bounded to one core period,
+# and removal and hold are not checked.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 set_false_path -hold                             -from $reset_inputs

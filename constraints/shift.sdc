@@ -86,9 +86,10 @@ set_false_path -hold                              -from [get_clocks ring_clk] -t
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold                              -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# The resets enter only the first stage of their own two-flop
-# synchronizer at any time, so they are bounded to one shift period and
-# have no hold check.
+# The resets clear their own reset synchronizers asynchronously and reach
+# the other domain only at a synchronizer's first stage, so recovery and
+# those paths are bounded to one shift period, and removal and hold are
+# not checked.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency $shift_period -from $reset_inputs
 set_false_path -hold                              -from $reset_inputs

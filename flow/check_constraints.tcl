@@ -18,12 +18,18 @@ foreach {match body} [regexp -all -inline {set_false_path\\\s*\n\s*-from ((?:[^\
 }
 
 # An endpoint counts as constrained where a set_max_delay times its path
-# (an asynchronous input) or where every path to it starts at a port that
-# a false path excludes (scan inputs in functional mode)
+# (an asynchronous input), where every path to it starts at a port that
+# a false path excludes (scan inputs in functional mode), or where it is
+# an input that drives nothing once repair has swept its dead logic
 proc accounted {name} {
     set objects [get_pins -quiet $name]
     if {![llength $objects]} {
         set objects [get_ports -quiet $name]
+        # An input that nothing reads ends its own path
+        if {[llength $objects] && [get_property $objects direction] eq "input"
+            && ![llength [get_fanout -from $objects -endpoints_only]]} {
+            return unread
+        }
     }
     if {![llength $objects]} {
         return ""
@@ -45,7 +51,7 @@ proc accounted {name} {
 }
 
 set findings {}
-set counts {bounded 0 excluded 0}
+set counts {bounded 0 excluded 0 unread 0}
 set stream [open $listing]
 foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
@@ -68,4 +74,4 @@ if {[llength $findings]} {
     error "check_constraints: [llength $findings] unconstrained endpoints or clock faults, see $listing"
 }
 puts "check_constraints: every endpoint constrained; [dict get $counts bounded] by set_max_delay alone,\
-      [dict get $counts excluded] behind excluded scan inputs"
+      [dict get $counts excluded] behind excluded scan inputs, [dict get $counts unread] unread inputs"

@@ -23,6 +23,8 @@ CHAIN_CLOCKS[7] = "ring_clk"
 ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
            "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}      # buffers, inverters, clock gates
+RESET_STAGE = re.compile(r"^u_(core|ring)_rst\.")
+SLVT_SHARE = 0.25
 
 
 class Design:
@@ -209,11 +211,15 @@ def check_macros(design, sizes, pins, faults):
         orient = ORIENTS[place[2]]
         if orient != wanted[short][3]:
             faults.append("%s is %s, planned %s" % (names[0], orient, wanted[short][3]))
-        # Pins face south: their centre lies in the lower tenth of the macro
+        # Pins face their planned side: their centre lies in the tenth of
+        # the macro along that edge
         x0, y0, x1, y1 = footprint(design, sizes, names[0])
-        _, pin_y = pin_centre(pins, master, "rd_out", orient, sizes[master])
-        if pin_y > 0.1 * (y1 - y0):
-            faults.append("%s has its pins away from the south" % names[0])
+        pin_x, pin_y = pin_centre(pins, master, "rd_out", orient, sizes[master])
+        side = {"R90": "south", "MXR90": "south", "R0": "west", "MY": "east"}.get(wanted[short][3])
+        near = {"south": pin_y <= 0.1 * (y1 - y0), "west": pin_x <= 0.1 * (x1 - x0),
+                "east": pin_x >= 0.9 * (x1 - x0)}.get(side, False)
+        if not near:
+            faults.append("%s has its pins away from the %s" % (names[0], side))
         if short.startswith("u_tag"):
             tag_centres.append((x0 + x1) / 2)
 
@@ -378,7 +384,24 @@ def check_chains(design, faults):
     missing = flops - seen
     if missing:
         faults.append("%d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+
+    # Only the reset synchronizers' flops, which clear asynchronously, stay plain
+    plain = sorted(name for name, (master, _) in design.components.items()
+                   if master.startswith("DFF") and not (master.startswith("DFFASRHQN") and RESET_STAGE.match(name)))
+    if plain:
+        faults.append("%d flops off the scan chains, such as %s" % (len(plain), plain[0]))
     return "%d scan chains hold %d of %d scan flops" % (CHAINS, len(seen), len(flops))
+
+
+def check_flavors(design, faults):
+    cells = [master for master, _ in design.components.values()
+             if not master.startswith("fakeram") and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
+    slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
+    share = slvt / len(cells)
+    line = "SLVT %d of %d cells (%.1f%%), at most %.0f%%" % (slvt, len(cells), 100 * share, 100 * SLVT_SHARE)
+    if share > SLVT_SHARE:
+        faults.append(line)
+    return line
 
 
 def main():
@@ -404,6 +427,7 @@ def main():
             check_pins(design, faults),
             check_layers(design, faults),
             check_chains(design, faults),
+            check_flavors(design, faults),
         ]
     except (KeyError, ValueError, IndexError, TypeError, ZeroDivisionError) as error:
         print("check_floorplan.py: a check could not run: %r" % error)

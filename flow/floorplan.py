@@ -26,13 +26,15 @@ TRACKS = {                      # layer: (direction, offset, pitch)
 # ================================================================
 # Outline
 # ================================================================
-# Cells and taps of about 7,800 um2 (50,000 cells) and macros of
-# 7,270 um2 at 47% utilization need a core of about 32,100 um2. As a
-# 6:1 strip that is 440 x 73 um: 8148 sites by 270 rows.
+# Sized from the first synthesis of the real RTL (EVAL_LANES = 1):
+# 9,741 um2 of cells, 1,397 um2 more once the 19,160 flops are scan
+# flops, about 190 um2 of taps, and 7,269 um2 of macros (LEF outlines).
+# At 47% that needs 39,570 um2, which as a 6:1 strip is 486 x 81 um:
+# 9000 sites by 300 rows.
 UTILIZATION = 0.47
 UTILIZATION_TOLERANCE = 0.04
-CORE_SITES = 8148
-CORE_ROWS = 270
+CORE_SITES = 9000
+CORE_ROWS = 300
 CORE_MARGIN = 1.08              # die edge to core, four rows
 CORE_WIDTH = round(CORE_SITES * SITE_WIDTH, 3)
 CORE_HEIGHT = round(CORE_ROWS * ROW_HEIGHT, 3)
@@ -51,12 +53,22 @@ HALO = 2.0
 MACRO_Y_STEP = 2.16
 MACRO_ROW_Y = 16.2
 LINE_CHANNEL = 4.0              # between line banks: halos only
-TAG_SPACING = 4.0
+TAG_SPACING = 8.0               # between tags: their pins and compare logic
+TAG_CHANNEL = 8.0               # tag cluster to the nearest banks
+STORE_CHANNEL = 10.0            # between the row store banks' pins
 
 # Turned so that the pins (west edge as drawn) face south. MXR90 puts the
 # address pins at the east end, R90 at the west end, so both face the tags.
 FACING_EAST = "MXR90"
 FACING_WEST = "R90"
+
+# The tags and the row store fit upright, so their pins stay on a west or
+# east edge, where M4 reaches them along its own direction. A turned
+# fakeram's pins lie on a south edge, where every via onto them overlaps
+# the macro's M4 obstruction or its M4 supply pins.
+PINS_WEST = "R0"
+PINS_EAST = "MY"
+UPRIGHT = (PINS_WEST, PINS_EAST)
 
 # ================================================================
 # Pins
@@ -165,30 +177,50 @@ def expand(groups, ports):
 # ================================================================
 # Plan
 # ================================================================
-def macro_plan(sizes):
+def macro_plan(sizes, quarter_centres=None):
+    """Macro origins, in die coordinates, with their orientation and size.
+
+    Line bank q stands over quarter q of the read data pins, so that its
+    fill bits run straight north. quarter_centres gives the x of those
+    pins; without it the data are taken as spread evenly over the edge.
+    """
     line_w, line_h = sizes["fakeram_256x128"][1], sizes["fakeram_256x128"][0]
-    tag_w, tag_h = sizes["fakeram7_64x21"][1], sizes["fakeram7_64x21"][0]
-    row_w, row_h = sizes["fakeram_256x64"][1], sizes["fakeram_256x64"][0]
+    tag_w, tag_h = sizes["fakeram7_64x21"]
+    row_w, row_h = sizes["fakeram_256x64"]
+    if quarter_centres is None:
+        quarter_centres = [CORE_MARGIN + (q + 0.5) * CORE_WIDTH / 4 for q in range(4)]
+
+    # Tag cluster in the middle of the row, with room for the compare
+    # logic beside its pins, and the banks no closer to it than that
+    cluster = 4 * tag_w + 3 * TAG_SPACING
+    middle = CORE_WIDTH / 2
+    tag_x = middle - cluster / 2
+    inner_west = tag_x - TAG_CHANNEL - line_w
+    inner_east = tag_x + cluster + TAG_CHANNEL
 
     plan = []
-    line_x = [0.0, line_w + LINE_CHANNEL,
-              CORE_WIDTH - 2 * line_w - LINE_CHANNEL, CORE_WIDTH - line_w]
+    line_x = [quarter_centres[q] - CORE_MARGIN - line_w / 2 for q in range(4)]
+    line_x[0] = min(max(line_x[0], 0.0), line_x[1] - line_w - LINE_CHANNEL)
+    line_x[1] = min(line_x[1], inner_west)
+    line_x[2] = max(line_x[2], inner_east)
+    line_x[3] = max(min(line_x[3], CORE_WIDTH - line_w), line_x[2] + line_w + LINE_CHANNEL)
     for bank, x in enumerate(line_x):
         orient = FACING_EAST if bank < 2 else FACING_WEST
         plan.append(("u_line%d" % bank, x, MACRO_ROW_Y, orient, line_w, line_h))
 
-    # Tag cluster in the middle of the row, bottoms level with the banks
-    cluster = 4 * tag_w + 3 * TAG_SPACING
-    tag_x = (line_x[1] + line_w + line_x[2]) / 2 - cluster / 2
+    # Bottoms level with the banks, the pins of each pair facing each
+    # other across the channel that holds their compare logic
     for way in range(4):
-        orient = FACING_EAST if way < 2 else FACING_WEST
+        orient = PINS_EAST if way % 2 == 0 else PINS_WEST
         plan.append(("u_tag%d" % way, tag_x + way * (tag_w + TAG_SPACING), MACRO_ROW_Y, orient, tag_w, tag_h))
 
-    # Row store in the north band, flush with the core's north edge
+    # Row store in the north band, flush with the core's north edge, east
+    # of the ROP pins where the merger lands, pins facing each other
     store_y = CORE_HEIGHT - row_h
     store_x = NORTH_PIN_SPAN[1] + 20.0
     for bank in range(2):
-        plan.append(("u_row%d" % bank, store_x + bank * (row_w + LINE_CHANNEL), store_y, FACING_WEST, row_w, row_h))
+        orient = PINS_EAST if bank == 0 else PINS_WEST
+        plan.append(("u_row%d" % bank, store_x + bank * (row_w + STORE_CHANNEL), store_y, orient, row_w, row_h))
 
     placed = []
     for name, x, y, orient, w, h in plan:
@@ -203,6 +235,8 @@ def on_track(x, orient, width):
     As drawn, every pin centre lies 0.012 um above a multiple of 0.048 um,
     as the M4 tracks do. MXR90 maps drawn y to x, and R90 to width - y.
     """
+    if orient in UPRIGHT:
+        return round(x - (x - CORE_MARGIN) % SITE_WIDTH, 3)
     _, offset, pitch = TRACKS["M5"]
     residue = 0.0 if orient == "MXR90" else (offset - (width - 0.012)) % pitch
     below = x - ((x - residue) % pitch)
@@ -274,8 +308,10 @@ def main():
 
     sizes = read_lef_sizes(args.lef)
     ports = read_ports(args.netlist, args.top)
-    macros = macro_plan(sizes)
     pins = pin_plan(ports)
+    read_x = {name: x for name, side, _, x, _ in pins if name.startswith("axi_rdata[")}
+    quarters = [sum(read_x["axi_rdata[%d]" % k] for k in range(128 * q, 128 * q + 128)) / 128 for q in range(4)]
+    macros = macro_plan(sizes, quarters)
 
     # Expected utilization, before taps, scan and repair
     masters = read_masters(args.netlist, args.top)

@@ -127,15 +127,24 @@ foreach inst [$block getInsts] {
 global_connect
 puts "floorplan: $swapped flops swapped for scan flops"
 
+# The reset synchronizers clear asynchronously, and no scan flop has a
+# clear pin, so their flops stay plain and off the chains. Any other
+# plain flop is an error.
+set reset_stages {}
 set plain {}
 foreach inst [$block getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF} $master]} continue
+    if {[regexp {^DFFASRHQN} $master] && [regexp {^u_(core|ring)_rst\.} [$inst getName]]} {
+        lappend reset_stages [$inst getName]
+    } else {
         lappend plain [$inst getName]
     }
 }
 if {[llength $plain]} {
     error "floorplan: flops without a scan twin: [lrange $plain 0 9]"
 }
+puts "floorplan: [llength $reset_stages] reset synchronizer flops stay off the chains"
 
 # ================================================================
 # Checks

@@ -25,7 +25,107 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set_placement_padding -masters $flop_masters -right 1
 
+# ================================================================
+# Port buffers
+# ================================================================
+# Every input that switches gets a buffer of its own at the pin, so that
+# no outside driver sees the block's logic. Clocks and the scan enable,
+# held by case analysis, are left out; the scan enable's tree is built by
+# repair below.
+buffer_ports -inputs
+
+# ================================================================
+# Port registers at their pins
+# ================================================================
+# Every data and valid port is registered next to its pin. The placer
+# alone pulls such a register toward its logic (a write-data register
+# landed 357 um from its pin), so the registers are set down in the
+# rows along their pin's edge and held there through global placement.
+set port_rows 6
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+source flow/port_registers.tcl
+
+set wanted {}
+set seen {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(scan_|core_clk|ring_clk|core_rst_n|ring_rst_n)} [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$pin_y <= [$core yMin]} {
+        set edge south
+        set along $pin_x
+    } elseif {$pin_y >= [$core yMax]} {
+        set edge north
+        set along $pin_x
+    } elseif {$pin_x <= [$core xMin]} {
+        set edge west
+        set along $pin_y
+    } else {
+        set edge east
+        set along $pin_y
+    }
+    foreach inst [port_flops $bterm] {
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        lappend wanted [list $edge $along $inst]
+    }
+}
+
+# Rows along the north and south edges, columns along the others. Each
+# register, in pin order, takes the lane where it lands nearest its pin.
+set column_step [expr {32 * $site_width}]
+set anchored {}
+foreach edge {south north west east} {
+    set lanes {}
+    for {set k 0} {$k < $port_rows} {incr k} {
+        switch $edge {
+            south {lappend lanes [expr {[$core yMin] + $k * $row_height}]}
+            north {lappend lanes [expr {[$core yMax] - ($k + 1) * $row_height}]}
+            west  {lappend lanes [expr {[$core xMin] + $k * $column_step}]}
+            east  {lappend lanes [expr {[$core xMax] - ($k + 1) * $column_step}]}
+        }
+    }
+    set low [expr {$edge in {south north} ? [$core xMin] : [$core yMin]}]
+    set free [lmap lane $lanes {set low}]
+    foreach item [lsort -integer -index 1 [lsearch -all -inline -index 0 $wanted $edge]] {
+        lassign $item edge along inst
+        if {$edge in {south north}} {
+            set size [[$inst getMaster] getWidth]
+            set step $site_width
+        } else {
+            set size $row_height
+            set step $row_height
+        }
+        set start [expr {$along - $size / 2}]
+        set start [expr {max($low, $start - ($start - $low) % $step)}]
+        set best 0
+        for {set k 1} {$k < $port_rows} {incr k} {
+            if {max($start, [lindex $free $k]) < max($start, [lindex $free $best])} {
+                set best $k
+            }
+        }
+        set at [expr {max($start, [lindex $free $best])}]
+        lset free $best [expr {$at + $size + ($edge in {south north} ? $step : 0)}]
+        if {$edge in {south north}} {
+            $inst setLocation $at [lindex $lanes $best]
+        } else {
+            $inst setLocation [lindex $lanes $best] $at
+        }
+        $inst setPlacementStatus FIRM
+        dict set anchored [$inst getName] $inst
+    }
+}
+puts "place: [dict size $anchored] port registers set down at their pins"
+
 global_placement -timing_driven -density $place_density
+
+dict for {name inst} $anchored {
+    $inst setPlacementStatus PLACED
+}
 
 # ================================================================
 # Scan chains
@@ -41,7 +141,11 @@ set repair_slew 105
 set slew_margin [expr {100.0 * (1.0 - $repair_slew / 150.0)}]
 
 estimate_parasitics -placement
+# Repair skips nets under case analysis, and the scan enable reaches every
+# flop and clock gate, so it is freed while its buffer tree is built
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose
@@ -66,7 +170,10 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hol
 # Tag read, compare and way select to the line banks' address pins
 set tag_outputs  [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x21"] -filter "direction == output"]
 set line_address [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "name =~ addr_in*"]
-report_checks -path_delay max -from $tag_outputs -to $line_address -fields {slew cap fanout} -digits 1 > $reports/place_tag_to_line.rpt
+report_checks -path_delay max -through $tag_outputs -to $line_address -fields {slew cap fanout} -digits 1 > $reports/place_tag_to_line.rpt
+set path_stage   placement
+set path_summary [file join [file dirname $reports] worst_paths.txt]
+source flow/report_paths.tcl
 report_check_types -max_slew -max_capacitance -violators > $reports/place_limits.rpt
 report_design_area > $reports/place_area.rpt
 

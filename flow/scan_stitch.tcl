@@ -8,6 +8,7 @@ set core_chains         7
 set ring_chain          7
 set asynchronous_inputs {core_rst_n ring_rst_n}
 set column_width        2.0
+set scan_in_delay       8
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -147,6 +148,20 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$k\]"]
         $input connect $net
+    }
+    # The tester's scan input may change right at the mean clock arrival,
+    # so a chain of buffers ahead of the first flop gives the shift hold
+    # check its margin at every corner
+    lassign [[lindex $chain 0] getLocation] x y
+    for {set j 0} {$j < $scan_in_delay} {incr j} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_in_delay_${k}_$j"]
+        set delayed [odb::dbNet_create $block "scan_in_delay_${k}_${j}_out"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        set net $delayed
     }
     foreach inst $chain {
         [$inst findITerm SI] connect $net

@@ -7,9 +7,12 @@ design  = "$design"
 [vars]
 design = "design.json"
 run    = "build/ymir_hzb"
+stage  = "final"
 
 [files]
 synth = "$run/synth/ymir_hzb.v"
+def   = "$run/$stage/ymir_hzb.def"
+gds   = "$run/final/ymir_hzb.gds"
 
 # Modes
 
@@ -42,3 +45,81 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Power: the chip's grid reaches the M7 straps at feed points on every
+# fifth strap of each net (54 um apart) at two heights 40 um apart
+
+[power.sources]
+VDD = [["M7",   4.868, 20.5], ["M7",  58.868, 20.5], ["M7", 112.868, 20.5], ["M7", 166.868, 20.5],
+       ["M7", 220.868, 20.5], ["M7", 274.868, 20.5], ["M7", 328.868, 20.5], ["M7", 382.868, 20.5],
+       ["M7", 436.868, 20.5],
+       ["M7",   4.868, 60.5], ["M7",  58.868, 60.5], ["M7", 112.868, 60.5], ["M7", 166.868, 60.5],
+       ["M7", 220.868, 60.5], ["M7", 274.868, 60.5], ["M7", 328.868, 60.5], ["M7", 382.868, 60.5],
+       ["M7", 436.868, 60.5]]
+VSS = [["M7",  36.18,  20.5], ["M7",  90.18,  20.5], ["M7", 144.18,  20.5], ["M7", 198.18,  20.5],
+       ["M7", 252.18,  20.5], ["M7", 306.18,  20.5], ["M7", 360.18,  20.5], ["M7", 414.18,  20.5],
+       ["M7", 468.18,  20.5],
+       ["M7",  36.18,  60.5], ["M7",  90.18,  60.5], ["M7", 144.18,  60.5], ["M7", 198.18,  60.5],
+       ["M7", 252.18,  60.5], ["M7", 306.18,  60.5], ["M7", 360.18,  60.5], ["M7", 414.18,  60.5],
+       ["M7", 468.18,  60.5]]
+
+# Crossings between the core and ring clocks
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset clears its own two-flop reset synchronizer asynchronously and is released through it, and reaches the other domain only through that side's two-flop synchronizer in the register crossing"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers hold their state off the chains and the tester keeps both resets released"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.xreq"]
+reason = "request of the register crossing, through the core side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.xack"]
+reason = "acknowledge of the register crossing, through the ring side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.xwrite", "u_ring.xaddr", "u_ring.xwdata"]
+reason = "request payload, held by the ring side from before the request rises until the acknowledge is seen, and read by the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.xerr", "u_csr.xrdata"]
+reason = "response payload, loaded by the core before it raises the acknowledge and held until the request falls, and read by the ring only on the synchronized acknowledge"
+
+# Constant outputs and unread inputs of the port list
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arid[1]", "axi_arid[2]", "axi_arid[3]"]
+reason = "only IDs 0 (tile data) and 1 (metadata fills) are used on the read channel"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize[2]"]
+reason = "reads are one beat or a burst of four (ARLEN 0 or 3) of 32 or 64 bytes (ARSIZE 5 or 6)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rop_done_status[7]"]
+reason = "the status bit is reserved and reads 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rid[1]", "axi_rid[2]", "axi_rid[3]", "axi_rresp[0]", "axi_bresp[0]"]
+reason = "read IDs above 1 never return, and only the error bit of each response is needed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rop_cmd_desc[126]", "rop_cmd_desc[127]"]
+reason = "the descriptor's top two bits are reserved"

@@ -24,6 +24,8 @@ EXPECTED = {
     "broken chain": "scan chain 3 ",
     "utilization": "utilization",
     "macro out of the plan": "macro spare_bank is not in the plan",
+    "plain flop": "1 flops off the scan chains",
+    "SLVT share": "SLVT .* at most 25%",
 }
 
 
@@ -64,6 +66,12 @@ def damage(text):
     for bit, other in ((10, 11), (11, 10)):
         move_pin("axi_rdata[%d]" % bit,
                  lambda block, x=spots[other]: re.sub(r"FIXED \( \d+ ", "FIXED ( %s " % x, block))
+
+    # A flop put back to its plain master, and every buffer and inverter
+    # taken to SLVT, over a quarter of the cells
+    text, count = re.subn(r"(- u_csr\.scratch\\\[5\\\]\S* )SDFHx\d_ASAP7_75t_[RL] ", r"\1DFFHQNx1_ASAP7_75t_R ", text)
+    assert count == 1, "no scratch flop"
+    text = re.sub(r"(- \S+ (?:INV|BUF)x\w+_ASAP7_75t_)[RL] ", r"\1SL ", text)
 
     # Scan chain 3 loses its input
     text, count = re.subn(r" \( PIN scan_in\[3\] \)", "", text)
