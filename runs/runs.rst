@@ -1,0 +1,67 @@
+.. ----------------------------------------------------------------
+.. runs.rst  Table of layout runs
+.. ----------------------------------------------------------------
+
+==============
+Ymir-HZB runs
+==============
+
+Every figure is at SS (0.63 V, 100 C) with 5% OCV unless marked, and every
+figure that involves a macro rests on its typical-only view with a 10%
+derate, so it is an estimate. Slack is in ps. Area is the cell area without
+taps, fill and macros. Each run has its record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 8 9 9 9 8 9 9
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Cells
+     - Util.
+   * - 1
+     - ``fdf530f``
+     - synthesis
+     - -59 (est.)
+     - --
+     - --
+     - --
+     - --
+     - 62,570
+     - --
+   * - 2
+     - ``fdf530f``
+     - placement
+     - -141.3
+     - -1,078
+     - --
+     - --
+     - --
+     - --
+     - 48%
+   * - 3
+     - ``dffe587``
+     - placement
+     - -24.4
+     - -373.5
+     - --
+     - --
+     - --
+     - 74,741
+     - 49.9%
+   * - 3
+     - ``dffe587``
+     - detailed route, fill
+     - +50.3
+     - 0
+     - +8.3
+     - 0
+     - 2,288
+     - 83,422
+     - 52.9%
