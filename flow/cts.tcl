@@ -276,8 +276,8 @@ foreach iterm $macro_pins {
         }
     }
     set macro_name [[$iterm getInst] getName]
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "${macro_name}_clock"]
-    set macro_net [odb::dbNet_create $block "${macro_name}_clock"]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "${macro_name}_clock_buffer"]
+    set macro_net [odb::dbNet_create $block "${macro_name}_clock_net"]
     $macro_net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
     [$buffer findITerm Y] connect $macro_net
