@@ -410,9 +410,11 @@ so every input and output is registered next to its pin.
 8.1 Outline and bands
 ---------------------
 
-The outline is a strip of 6:1 with its long side east to west. At 47%
-utilization (cells, taps and macros over the core) the first estimate is
-about 440 x 73 um. It is fixed at RTL freeze from the measured cell area.
+The outline is a strip of 6:1 with its long side east to west. The first
+estimate, 440 x 73 um, came from the planned 50,000 cells. The measured
+placed area of the full RTL sets the core at 9,000 sites by 300 rows
+(486 x 81 um) for 47% utilization (cells, taps and macros over the core) at
+the floorplan. The outline is fixed at RTL freeze.
 
 The strip is laid out in three bands from south to north, following the
 data. The AXI4 pins and their registers, the beat steering, the reducer
@@ -421,7 +423,9 @@ above its own bits. The macro row holds ``u_line0``, ``u_line1``, the four
 tag macros, ``u_line2`` and ``u_line3`` from west to east. The 84 um line
 banks lie along the strip, turned so that their pins face south toward the
 read data, and mirrored so that their address pins face the tag cluster.
-The north band holds the evaluator over the west half, the reducer's tree
+The tag macros and the row store stand upright, with their pins
+facing the logic that uses them, because only the 84 um line banks are too
+tall for the strip. The north band holds the evaluator over the west half, the reducer's tree
 root, the merger with the row store, the walker, the cache control, the
 fetch queue, the command unit at the north pins and the ring node at the
 west.
@@ -445,7 +449,9 @@ block's supply pins. The macros block M1 to M4, so buses cross the macro row
 on M5 to M7, and the macros' M4 supply pins are reached from M6. Signals stay
 on M1 to M7. The static IR drop must stay within 3% of the supply on each
 rail, with 4 mW for each 256x128 macro, 2.5 mW for each 256x64 and 0.8 mW for
-each 64x21.
+each 64x21. The chip's grid feeds the block's M7 straps at every fifth strap
+(54 um apart) along two lines, 20.5 um and 60.5 um above the die's south
+edge, which gives 18 feed points for each supply net.
 
 8.4 Clock tree
 --------------
