@@ -12,7 +12,8 @@ Ymir-HZB design review
 The plan was reviewed against the requirements by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second reading of the plan added cases S1 to S4. Each fault below
+hazards. A second reading of the plan added cases S1 to S4, and the first
+routed layout added R15. Each fault below
 gives its failing case, the fix now in the specification and the test or run
 that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
@@ -149,3 +150,12 @@ The table below lists every finding.
        own enable. The ring answers ERROR once it sees the core reset
        (plan, 3.2).
      - ``reset_core`` (ring access through the core reset), ``reset_ring``
+   * - R15
+     - The line banks, turned to lie along the strip, could not be routed:
+       their M4 pins faced the south edge, and every via onto them met the
+       macro's M4 obstruction or supply pins (2,272 router markers).
+     - serious
+     - The banks stand upright across a core 84.2 um tall, 6:1 at
+       505.4 um, with their pin edges toward the tags (plan, 8.1). Buses
+       cross them on M5 to M7.
+     - routed layout, router check of the sign-off command

@@ -411,21 +411,28 @@ so every input and output is registered next to its pin.
 ---------------------
 
 The outline is a strip of 6:1 with its long side east to west. The first
-estimate, 440 x 73 um, came from the planned 50,000 cells. The measured
-placed area of the full RTL sets the core at 9,000 sites by 300 rows
-(486 x 81 um) for 47% utilization (cells, taps and macros over the core) at
-the floorplan. The outline is fixed at RTL freeze.
+estimate, 440 x 73 um, came from the planned 50,000 cells. The line banks
+stand upright (below), so the core is as tall as a bank, 312 rows
+(84.2 um), and at 6:1 it is 9,360 sites wide (505.4 um, 42,578 um2). The
+placed design fills 46% of it (cells, taps and macros over the core). This
+outline is fixed at RTL freeze.
 
 The strip is laid out in three bands from south to north, following the
 data. The AXI4 pins and their registers, the beat steering, the reducer
 lanes and the write combiner's line registers take the south band, each
 above its own bits. The macro row holds ``u_line0``, ``u_line1``, the four
-tag macros, ``u_line2`` and ``u_line3`` from west to east. The 84 um line
-banks lie along the strip, turned so that their pins face south toward the
-read data, and mirrored so that their address pins face the tag cluster.
-The tag macros and the row store stand upright, with their pins
-facing the logic that uses them, because only the 84 um line banks are too
-tall for the strip. The north band holds the evaluator over the west half, the reducer's tree
+tag macros, ``u_line2`` and ``u_line3`` from west to east. The line banks
+stand upright across the full height of the core, with their pin edges
+facing the tag cluster. They were first turned to lie along the strip, but
+a turned fakeram's M4 pins face the south edge, where M4 can reach them only
+across its own direction, and every via onto them met the macro's M4
+obstruction or supply pins (run 3, 2,272 router markers). Upright, M4
+reaches every pin along its direction. Each bank is flipped so that its
+address pins lie at the south end, level with the tags, and its read data
+at the north end. The bands then run between and beside the banks, and
+buses cross the banks on M5 to M7.
+The tag macros and the row store stand upright too, with their pins
+facing the logic that uses them. The north band holds the evaluator over the west half, the reducer's tree
 root, the merger with the row store, the walker, the cache control, the
 fetch queue, the command unit at the north pins and the ring node at the
 west.

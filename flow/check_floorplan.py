@@ -215,7 +215,7 @@ def check_macros(design, sizes, pins, faults):
         # the macro along that edge
         x0, y0, x1, y1 = footprint(design, sizes, names[0])
         pin_x, pin_y = pin_centre(pins, master, "rd_out", orient, sizes[master])
-        side = {"R90": "south", "MXR90": "south", "R0": "west", "MY": "east"}.get(wanted[short][3])
+        side = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}.get(wanted[short][3])
         near = {"south": pin_y <= 0.1 * (y1 - y0), "west": pin_x <= 0.1 * (x1 - x0),
                 "east": pin_x >= 0.9 * (x1 - x0)}.get(side, False)
         if not near:

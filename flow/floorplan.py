@@ -29,12 +29,14 @@ TRACKS = {                      # layer: (direction, offset, pitch)
 # Sized from the first synthesis of the real RTL (EVAL_LANES = 1):
 # 9,741 um2 of cells, 1,397 um2 more once the 19,160 flops are scan
 # flops, about 190 um2 of taps, and 7,269 um2 of macros (LEF outlines).
-# At 47% that needs 39,570 um2, which as a 6:1 strip is 486 x 81 um:
-# 9000 sites by 300 rows.
+# At 47% that needs 39,570 um2. The line banks stand upright and are
+# 84 um tall, so the strip is 312 rows high, and at 6:1 it is 505 x 84 um
+# (9360 sites by 312 rows, 42,578 um2). The placed design measured
+# 19,650 um2, 46% of it.
 UTILIZATION = 0.47
 UTILIZATION_TOLERANCE = 0.04
-CORE_SITES = 9000
-CORE_ROWS = 300
+CORE_SITES = 9360
+CORE_ROWS = 312
 CORE_MARGIN = 1.08              # die edge to core, four rows
 CORE_WIDTH = round(CORE_SITES * SITE_WIDTH, 3)
 CORE_HEIGHT = round(CORE_ROWS * ROW_HEIGHT, 3)
@@ -47,28 +49,31 @@ DIE_HEIGHT = round(CORE_HEIGHT + 2 * CORE_MARGIN, 3)
 # Keep-out around every macro, free of rows and cells
 HALO = 2.0
 
-# The south band holds the AXI4 registers, so the macro row starts above it.
-# Macro edges lie on multiples of 2.16 um, where rows (0.27) and M4 tracks
-# (0.048) meet, so the pins of a turned macro sit on M4 tracks.
+# The south band holds the AXI4 registers, so the tags start above it.
+# Tag and row store edges lie on multiples of 2.16 um, where rows (0.27)
+# and M4 tracks (0.048) meet, so their pins sit on M4 tracks.
 MACRO_Y_STEP = 2.16
 MACRO_ROW_Y = 16.2
-LINE_CHANNEL = 4.0              # between line banks: halos only
+M4_OFFSET, M4_PITCH = 0.012, 0.048
+PIN_CENTRE = 0.060              # lowest signal pin's centre above the drawn bottom
+END_CHANNEL = 16.0              # core edge to the outer line banks: ring node and side ports
+LINE_PIN_CHANNEL = 8.0          # outer bank's pins to the inner bank's back
 TAG_SPACING = 8.0               # between tags: their pins and compare logic
-TAG_CHANNEL = 8.0               # tag cluster to the nearest banks
 STORE_CHANNEL = 10.0            # between the row store banks' pins
 
-# Turned so that the pins (west edge as drawn) face south. MXR90 puts the
-# address pins at the east end, R90 at the west end, so both face the tags.
-FACING_EAST = "MXR90"
-FACING_WEST = "R90"
-
-# The tags and the row store fit upright, so their pins stay on a west or
-# east edge, where M4 reaches them along its own direction. A turned
-# fakeram's pins lie on a south edge, where every via onto them overlaps
-# the macro's M4 obstruction or its M4 supply pins.
+# Every fakeram stands upright, with its M4 pins on a west or east edge,
+# where M4 reaches them along its own direction. Turned by 90 degrees, a
+# pin would face a south edge, where M4 can only arrive across its
+# direction: every via onto it then overlaps the macro's M4 obstruction
+# or comes within 0.072 um of its M4 supply pins.
 PINS_WEST = "R0"
 PINS_EAST = "MY"
-UPRIGHT = (PINS_WEST, PINS_EAST)
+
+# The line banks stand the full height of the core. Flipped top to bottom,
+# their address pins lie at the south end, level with the tags, and their
+# read data at the north end, toward the north band.
+LINE_PINS_EAST = "R180"
+LINE_PINS_WEST = "MX"
 
 # ================================================================
 # Pins
@@ -177,36 +182,27 @@ def expand(groups, ports):
 # ================================================================
 # Plan
 # ================================================================
-def macro_plan(sizes, quarter_centres=None):
-    """Macro origins, in die coordinates, with their orientation and size.
-
-    Line bank q stands over quarter q of the read data pins, so that its
-    fill bits run straight north. quarter_centres gives the x of those
-    pins; without it the data are taken as spread evenly over the edge.
-    """
-    line_w, line_h = sizes["fakeram_256x128"][1], sizes["fakeram_256x128"][0]
+def macro_plan(sizes):
+    """Macro origins, in die coordinates, with their orientation and size."""
+    line_w, line_h = sizes["fakeram_256x128"]
     tag_w, tag_h = sizes["fakeram7_64x21"]
     row_w, row_h = sizes["fakeram_256x64"]
-    if quarter_centres is None:
-        quarter_centres = [CORE_MARGIN + (q + 0.5) * CORE_WIDTH / 4 for q in range(4)]
 
     # Tag cluster in the middle of the row, with room for the compare
-    # logic beside its pins, and the banks no closer to it than that
+    # logic beside its pins
     cluster = 4 * tag_w + 3 * TAG_SPACING
-    middle = CORE_WIDTH / 2
-    tag_x = middle - cluster / 2
-    inner_west = tag_x - TAG_CHANNEL - line_w
-    inner_east = tag_x + cluster + TAG_CHANNEL
+    tag_x = CORE_WIDTH / 2 - cluster / 2
 
+    # The line banks stand in pairs near the ends of the strip, pins toward
+    # the tags. A bank fills the core's height, and over it only M6 runs
+    # east to west, so no other traffic along the strip has to cross one.
     plan = []
-    line_x = [quarter_centres[q] - CORE_MARGIN - line_w / 2 for q in range(4)]
-    line_x[0] = min(max(line_x[0], 0.0), line_x[1] - line_w - LINE_CHANNEL)
-    line_x[1] = min(line_x[1], inner_west)
-    line_x[2] = max(line_x[2], inner_east)
-    line_x[3] = max(min(line_x[3], CORE_WIDTH - line_w), line_x[2] + line_w + LINE_CHANNEL)
+    pair = 2 * line_w + LINE_PIN_CHANNEL
+    line_x = [END_CHANNEL, END_CHANNEL + line_w + LINE_PIN_CHANNEL,
+              CORE_WIDTH - END_CHANNEL - pair, CORE_WIDTH - END_CHANNEL - line_w]
     for bank, x in enumerate(line_x):
-        orient = FACING_EAST if bank < 2 else FACING_WEST
-        plan.append(("u_line%d" % bank, x, MACRO_ROW_Y, orient, line_w, line_h))
+        orient = LINE_PINS_EAST if bank < 2 else LINE_PINS_WEST
+        plan.append(("u_line%d" % bank, x, 0.0, orient, line_w, line_h))
 
     # Bottoms level with the banks, the pins of each pair facing each
     # other across the channel that holds their compare logic
@@ -225,26 +221,26 @@ def macro_plan(sizes, quarter_centres=None):
     placed = []
     for name, x, y, orient, w, h in plan:
         x, y = CORE_MARGIN + x, CORE_MARGIN + y
-        placed.append((name, on_track(x, orient, w), round(y - y % MACRO_Y_STEP, 3), orient, w, h))
+        y = round(y - y % MACRO_Y_STEP, 3) if y > CORE_MARGIN else on_m4_track(y, orient, h)
+        placed.append((name, on_site(x), y, orient, w, h))
     return placed
 
 
-def on_track(x, orient, width):
-    """Macro origin nearest x, inside the core, with the pin centres on M5 tracks.
+def on_m4_track(y, orient, height):
+    """Lowest macro origin from y up with the pin centres on M4 tracks.
 
-    As drawn, every pin centre lies 0.012 um above a multiple of 0.048 um,
-    as the M4 tracks do. MXR90 maps drawn y to x, and R90 to width - y.
+    As drawn, every pin centre lies 0.060 um above a multiple of 0.288 um.
+    MX and R180 map drawn y to height - y.
     """
-    if orient in UPRIGHT:
-        return round(x - (x - CORE_MARGIN) % SITE_WIDTH, 3)
-    _, offset, pitch = TRACKS["M5"]
-    residue = 0.0 if orient == "MXR90" else (offset - (width - 0.012)) % pitch
-    below = x - ((x - residue) % pitch)
-    low, high = CORE_MARGIN, CORE_MARGIN + CORE_WIDTH
-    inside = [c for c in (below, below + pitch) if c >= low - 1e-9 and c + width <= high + 1e-9]
-    if not inside:
-        sys.exit("floorplan.py: no track position for a macro at %.3f" % x)
-    return round(min(inside, key=lambda c: abs(c - x)), 3)
+    centre = PIN_CENTRE if orient in (PINS_WEST, PINS_EAST) else height - PIN_CENTRE
+    nm = lambda value: int(round(value * 1000))
+    residue = (nm(M4_OFFSET) - nm(centre)) % nm(M4_PITCH)
+    return (nm(y) + (residue - nm(y)) % nm(M4_PITCH)) / 1000
+
+
+def on_site(x):
+    """Macro origin at or below x on the site grid."""
+    return round(x - (x - CORE_MARGIN) % SITE_WIDTH, 3)
 
 
 def spread(names, start, end, layer):
@@ -309,9 +305,7 @@ def main():
     sizes = read_lef_sizes(args.lef)
     ports = read_ports(args.netlist, args.top)
     pins = pin_plan(ports)
-    read_x = {name: x for name, side, _, x, _ in pins if name.startswith("axi_rdata[")}
-    quarters = [sum(read_x["axi_rdata[%d]" % k] for k in range(128 * q, 128 * q + 128)) / 128 for q in range(4)]
-    macros = macro_plan(sizes, quarters)
+    macros = macro_plan(sizes)
 
     # Expected utilization, before taps, scan and repair
     masters = read_masters(args.netlist, args.top)

@@ -27,23 +27,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # ================================================================
-# Macro grids
+# Macro grid
 # ================================================================
-# The turned line banks' M4 supply pins run north to south, so M6 straps
-# over each bank cross them and drop to M4. The upright tags and row store
-# keep their M4 supply pins east to west, so M5 straps cross those and
-# rise to the core's M6. Each grid halo is narrower than the keep-out, so
-# the core straps still reach the first rails.
-define_pdn_grid -name turned -macro -cells {fakeram_256x128} -orient {R90 MXR90} -voltage_domains CORE -halo 1.0 -grid_over_boundary
+# Every macro stands upright, with its M4 supply pins east to west, so M5
+# straps cross them and rise to the core's M6. The grid halo is narrower
+# than the keep-out, so the core straps still reach the first rails.
+define_pdn_grid -name macros -macro -cells {fakeram7_64x21 fakeram_256x64 fakeram_256x128} -orient {R0 MY MX R180} -voltage_domains CORE -halo 1.0 -grid_over_boundary
 
-add_pdn_stripe -grid turned -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_connect -grid turned -layers {M4 M6}
-add_pdn_connect -grid turned -layers {M6 M7} -cut_pitch 0.078
-
-define_pdn_grid -name upright -macro -cells {fakeram7_64x21 fakeram_256x64} -orient {R0 MY} -voltage_domains CORE -halo 1.0 -grid_over_boundary
-
-add_pdn_stripe -grid upright -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
-add_pdn_connect -grid upright -layers {M4 M5}
-add_pdn_connect -grid upright -layers {M5 M6}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -75,8 +75,25 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Macro keep-outs that a lane crosses, as spans along it
+set keepouts [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+proc clear_spot {spans start size step origin} {
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$start < $high && $low < $start + $size} {
+            set start [expr {$high + ($step - ($high - $origin) % $step) % $step}]
+        }
+    }
+    return $start
+}
+
 # Rows along the north and south edges, columns along the others. Each
-# register, in pin order, takes the lane where it lands nearest its pin.
+# register, in pin order, takes the lane where it lands nearest its pin,
+# past any macro keep-out on that lane.
 set column_step [expr {32 * $site_width}]
 set anchored {}
 foreach edge {south north west east} {
@@ -88,6 +105,19 @@ foreach edge {south north west east} {
             west  {lappend lanes [expr {[$core xMin] + $k * $column_step}]}
             east  {lappend lanes [expr {[$core xMax] - ($k + 1) * $column_step}]}
         }
+    }
+    set blocked {}
+    foreach lane $lanes {
+        set spans {}
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1
+            if {$edge in {south north}} {
+                if {$y0 < $lane + $row_height && $lane < $y1} {lappend spans [list $x0 $x1]}
+            } elseif {$x0 < $lane + $column_step && $lane < $x1} {
+                lappend spans [list $y0 $y1]
+            }
+        }
+        lappend blocked $spans
     }
     set low [expr {$edge in {south north} ? [$core xMin] : [$core yMin]}]
     set free [lmap lane $lanes {set low}]
@@ -102,13 +132,17 @@ foreach edge {south north west east} {
         }
         set start [expr {$along - $size / 2}]
         set start [expr {max($low, $start - ($start - $low) % $step)}]
+        set spots {}
+        for {set k 0} {$k < $port_rows} {incr k} {
+            lappend spots [clear_spot [lindex $blocked $k] [expr {max($start, [lindex $free $k])}] $size $step $low]
+        }
         set best 0
         for {set k 1} {$k < $port_rows} {incr k} {
-            if {max($start, [lindex $free $k]) < max($start, [lindex $free $best])} {
+            if {[lindex $spots $k] < [lindex $spots $best]} {
                 set best $k
             }
         }
-        set at [expr {max($start, [lindex $free $best])}]
+        set at [lindex $spots $best]
         lset free $best [expr {$at + $size + ($edge in {south north} ? $step : 0)}]
         if {$edge in {south north}} {
             $inst setLocation $at [lindex $lanes $best]

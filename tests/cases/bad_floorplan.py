@@ -15,7 +15,7 @@ import sys
 
 # Planted fault and the words of the check's report on it
 EXPECTED = {
-    "turned bank": "u_line1.* is R90, planned MXR90",
+    "bank turned around": "u_line1.* is R0, planned R180",
     "address pins away from the tags": "u_line1.* has its address pins away from the tags",
     "cell in a keep-out": "1 cells in the keep-out of .*u_line2",
     "pin on the wrong edge": "pin axi_arvalid on the north edge",
@@ -32,19 +32,20 @@ EXPECTED = {
 def damage(text):
     die = [int(v) for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
 
-    # Line bank 1 turned the other way, address pins away from the tags
-    text, count = re.subn(r"(- \S*u_line1\.\S* fakeram_256x128 \+ FIXED \( \d+ \d+ \)) FW", r"\1 W", text)
+    # Line bank 1 turned around, address pins away from the tags
+    text, count = re.subn(r"(- \S*u_line1\.\S* fakeram_256x128 \+ FIXED \( \d+ \d+ \)) S", r"\1 N", text)
     assert count == 1, "no u_line1"
 
-    # A flop moved just below line bank 2, inside its keep-out
+    # A flop moved just west of line bank 2, inside its keep-out
     bank = re.search(r"- \S*u_line2\.\S* fakeram_256x128 \+ FIXED \( (\d+) (\d+) \)", text)
-    x, y = int(bank.group(1)) + 10000, int(bank.group(2)) - 1080
+    x, y = int(bank.group(1)) - 1080, int(bank.group(2)) + 10800
     text, count = re.subn(r"(- \S+ SDFHx1_ASAP7_75t_R \+ PLACED \( )\d+ \d+( \))", r"\g<1>%d %d\2" % (x, y), text, count=1)
     assert count == 1, "no flop"
 
-    # An extra line bank, placed in the north band: 4.4% more utilization
-    text = re.sub(r"COMPONENTS (\d+) ;", lambda m: "COMPONENTS %d ;" % (int(m.group(1)) + 1), text, count=1)
-    text = text.replace("END COMPONENTS", "    - spare_bank fakeram_256x128 + FIXED ( 20000 50000 ) W ;\nEND COMPONENTS", 1)
+    # Two extra line banks in the middle of the strip: 6.6 points more utilization
+    text = re.sub(r"COMPONENTS (\d+) ;", lambda m: "COMPONENTS %d ;" % (int(m.group(1)) + 2), text, count=1)
+    text = text.replace("END COMPONENTS", "    - spare_bank fakeram_256x128 + FIXED ( 100000 1080 ) N ;\n"
+                        "    - spare_bank_2 fakeram_256x128 + FIXED ( 150000 1080 ) N ;\nEND COMPONENTS", 1)
 
     # A south pin on the north edge, and a north pin on M8
     def move_pin(name, edit):

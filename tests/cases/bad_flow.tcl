@@ -54,7 +54,7 @@ $moved_macro setOrigin {*}[$fixed_macro getOrigin]
 $moved_macro setPlacementStatus FIRM
 expect_failure "overlapping macros" {source flow/check_macros.tcl}
 $moved_macro setPlacementStatus PLACED
-$moved_macro setOrigin [expr {[lindex $moved_origin 0] + 1}] [lindex $moved_origin 1]
+$moved_macro setOrigin [expr {[lindex $moved_origin 0] + 1}] [expr {[lindex $moved_origin 1] + 1}]
 $moved_macro setPlacementStatus FIRM
 expect_failure "a macro with pins off the tracks" {source flow/check_macros.tcl}
 
