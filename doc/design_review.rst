@@ -156,6 +156,6 @@ The table below lists every finding.
        macro's M4 obstruction or supply pins (2,272 router markers).
      - serious
      - The banks stand upright across a core 84.2 um tall, 6:1 at
-       505.4 um, with their pin edges toward the tags (plan, 8.1). Buses
-       cross them on M5 to M7.
+       505.4 um, in pairs at the ends of the strip with their pin edges
+       toward the tags (plan, 8.1).
      - routed layout, router check of the sign-off command

@@ -429,8 +429,12 @@ across its own direction, and every via onto them met the macro's M4
 obstruction or supply pins (run 3, 2,272 router markers). Upright, M4
 reaches every pin along its direction. Each bank is flipped so that its
 address pins lie at the south end, level with the tags, and its read data
-at the north end. The bands then run between and beside the banks, and
-buses cross the banks on M5 to M7.
+at the north end. The banks stand in pairs 16 um from each end of the
+strip, with the tags in the middle. Over a full-height bank only M6 runs
+east to west, so banks spread over their quarters of the read data
+overflowed global routing by 7,615 tracks; in pairs at the ends the
+overflow is 10. The bands run between the pairs, and fill data cross to
+the banks on M6.
 The tag macros and the row store stand upright too, with their pins
 facing the logic that uses them. The north band holds the evaluator over the west half, the reducer's tree
 root, the merger with the row store, the walker, the cache control, the
@@ -441,9 +445,8 @@ west.
 --------
 
 ``axi_rdata`` runs in bit order from west to east along the south edge, and
-bit k of ``axi_wdata`` sits beside bit k of ``axi_rdata``. So each line bank
-lies above its quarter of a fill, and the plane sector (bytes 0 to 31)
-arrives at the west end, under the evaluator. The control signals of each
+bit k of ``axi_wdata`` sits beside bit k of ``axi_rdata``. So the plane
+sector (bytes 0 to 31) arrives at the west end, under the evaluator. The control signals of each
 AXI4 channel sit in the middle of the south edge. The ROP link lies along the
 north edge, the clocks, resets, ``ring_in_*``, ``scan_en`` and ``scan_in`` on
 the west edge and ``ring_out_*`` and ``scan_out`` on the east edge.

@@ -65,3 +65,13 @@ taps, fill and macros. Each run has its record in this folder.
      - 2,288
      - 83,422
      - 52.9%
+   * - 4
+     - ``3da6fcc``
+     - detailed route, fill, whole sign-off
+     - +39.7
+     - 0
+     - +9.3
+     - 10
+     - 0
+     - 74,332 placed
+     - 46.3%
