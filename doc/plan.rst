@@ -414,8 +414,11 @@ The outline is a strip of 6:1 with its long side east to west. The first
 estimate, 440 x 73 um, came from the planned 50,000 cells. The line banks
 stand upright (below), so the core is as tall as a bank, 312 rows
 (84.2 um), and at 6:1 it is 9,360 sites wide (505.4 um, 42,578 um2). The
-placed design fills 46% of it (cells, taps and macros over the core). This
-outline is fixed at RTL freeze.
+placed design fills 46% of it (cells, taps and macros over the core). The
+RTL froze at commit ``d7350f1``, and the outline is fixed from commit
+``3da6fcc`` on at a die of 507.6 x 86.4 um (43,857 um2) and a core of
+505.4 x 84.2 um (42,578 um2). After freeze an RTL change needs a reason from
+a report, a review or a failing test.
 
 The strip is laid out in three bands from south to north, following the
 data. The AXI4 pins and their registers, the beat steering, the reducer

@@ -40,3 +40,28 @@ Mean insertion, SS  400 ps                   392 ps
 
 The layout of run 4 (commit ``3da6fcc``) was built from a clean tree, and
 the whole sign-off command ran on it in both modes. Its results are below.
+
+The whole run (``signoff run signoff/ymir_hzb.toml``, 53 minutes at six
+cores) ended::
+
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 11.955 % (at most 3), 75.3 mV at clkbuf_3_3__f_clock_tap_7_out (501.714, 2.97)
+        fail drop/VSS: 7.2576 % (at most 3), 45.7 mV at u_cache.u_tag3.g_macro.u_mem (274.051, 22.704)
+  ERROR record       runs/signoff.csv has no row for ymir_hzb
+  SIGNOFF FAIL ymir_hzb (not signed off): 26 passed; failed: ir, record;
+        not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  figures: synth_cells=63655 core_area_um2=42578 cell_area_um2=13224 power_mw=82.498
+           setup_slack_ns=0.049506 hold_slack_ns=0.009502 timed_endpoints=82842
+
+Every other check passed, among them slack in both modes at SS, TT and FF,
+electrical, clocks, crossings, equivalence and the RTL comparison of the
+routed netlist, gate-level simulation, coverage, mutants, the router check,
+DRC and LVS. The lock check was not applicable because the run was made
+from a copy of the tree outside the project's folder; it passes in CI.
+
+The record row was then written by a shorter run
+(``--only size,placement,goals,slack --record``), which holds seven of the
+main figures; the bench figures are not in it yet. The IR drop is the open
+item. The VDD drop peaks at the east end, where no feed point lies beyond
+x = 437 um on the 507 um die, and the VSS drop at the tag cluster. Both are
+in ``signoff/pending`` and need another pass over the grid and its feeds.
