@@ -83,3 +83,10 @@ min    = 980
 [[goal]]
 figure = "bench_raw_tiles_per_kcycle"
 min    = 245
+
+# Outline, fixed at RTL freeze: die 507.6 x 86.4 um (core 505.4 x 84.2 um)
+# from 47% utilization with the 84 um line banks standing upright
+
+[[goal]]
+figure = "die_area_um2"
+max    = 43860
