@@ -159,3 +159,93 @@ The table below lists every finding.
        505.4 um, in pairs at the ends of the strip with their pin edges
        toward the tags (plan, 8.1).
      - routed layout, router check of the sign-off command
+
+3 B0 stepping
+=============
+
+The B0 plan (B0 stepping plan, sections 2 to 7) was reviewed before its
+ECO script was written, by a reading that had only the requirements and
+that plan. The table below lists its findings, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - A net split by a new buffer has no extracted parasitics, so a slew
+       fix reads 105 ps during the ECO and 118 ps after routing, and a hold
+       fix at +0.2 ps reads -1 ps at sign-off.
+     - serious
+     - Fixes aim at 100 ps and 2 ps of hold margin with changed nets
+       estimated from placement, and the routed result is extracted and
+       timed again at every corner, failing the stage on any miss.
+     - B0 stage's final timing; sign-off slack and electrical on B0
+   * - B2
+     - A hold buffer at an endpoint whose long path has 3 ps of setup slack
+       fixes hold and breaks setup, and the repair then leaves hold open.
+     - serious
+     - Delay goes on the short path's unshared part, on the endpoint only
+       where setup allows, and an endpoint that neither fixes stops the
+       stage.
+     - B0 stage's hold and setup report
+   * - B3
+     - Taking out all fill and placing it again renames every filler, which
+       the frozen check counts as added, far over 4%.
+     - serious
+     - Fill comes out only where a new or resized cell needs its sites; the
+       share uses the sign-off's own figures over A0's placed cells.
+     - B0 goal on the change share
+   * - B4
+     - The repair commands resize registers and clock buffers unless told
+       not to, and setup repair buffers, clones and removes buffers.
+     - serious
+     - Registers, macros and the clock tree are dont-touch, setup repair is
+       sizing only, and an own script compares every register's and
+       macro's master and place with A0's.
+     - sign-off frozen check; own check of registers and macros
+   * - B5
+     - "Every A0 cell locked" contradicts resizing, and a wider cell between
+       locked neighbours cannot be legalized or moves far.
+     - moderate
+     - Resized cells are unlocked, an upsize needs free sites beside it or
+       becomes a buffer, and moves above 10 um are refused.
+     - B0 stage's placement report
+   * - B6
+     - New cells short against A0's wires over their sites, and rerouting
+       can leave antenna faults.
+     - moderate
+     - Nets whose wires cross a new cell count as touched and are rerouted,
+       on A0's layers, with antenna repair and the router's check.
+     - sign-off routing, antenna and DRC on B0
+   * - B7
+     - A setup resize reopens hold or pushes a fan-in net over 110 ps, and a
+       one-pass sequence never sees it.
+     - moderate
+     - A bounded loop of three rounds times both modes at every corner
+       after each round and ends only on a clean check.
+     - B0 stage's log
+   * - B8
+     - The plan had no estimate of the change count, so the budget could run
+       out half-way through.
+     - moderate
+     - The count of misses is a gate that stops the stage before any change
+       if the estimate is over 4% or 8%.
+     - B0 stage's count report
+   * - B9
+     - A resize to SLVT could push the SLVT share over 25% of cells.
+     - moderate
+     - SLVT stays barred for new and resized cells.
+     - floorplan check (SLVT share) on B0
+   * - B10
+     - A generator that rewrote a bare ``set_clock_uncertainty`` would change
+       setup too, and equivalence with the scan enable at 0 cannot see a
+       broken chain.
+     - minor
+     - The generator fails on any uncertainty without ``-setup`` or
+       ``-hold``, and the scan shift and four-state simulations run on B0.
+     - generator's bad-input test; scan-shift and four-state on B0
