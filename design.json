@@ -70,7 +70,8 @@
    "+test=ring",
    "+test=reset_core",
    "+test=reset_ring",
-   "+test=reset_both +verilator+rand+reset+2"
+   "+test=reset_both +verilator+rand+reset+2",
+   "+test=counters"
   ]
  },
  "spec": "doc/plan.rst",

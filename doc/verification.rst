@@ -28,9 +28,12 @@ Run              Content
 ``plane``        one- and two-plane tiles with the review's gradient values,
                  subnormals, overflow, cancellation and clear values
 ``raw``          raw tiles with random words, and tiles whose words share their
-                 upper bits, across signed zeros, NaNs and infinities
+                 upper bits, across signed zeros, NaNs and infinities; one
+                 tile per lane in which a word falls one LSB short of the
+                 lane's bound
 ``edges``        1920x1080 pixels, 70 x 37 tiles, 1, 63, 65, 4095 and 4096
-                 tiles wide, 1 x 1, rejected and exactly fitting descriptors
+                 tiles wide, 1 x 1, rejected and exactly fitting descriptors,
+                 an exact metadata fit right after a rejected descriptor
 ``conflict``     more than 256 metadata lines, slow write window, and review
                  case S1 (600-cycle write stall, fills ahead of a depth beat)
 ``backpressure`` ready patterns 1,1,0 and 1,0,1, read and write errors, a
@@ -42,6 +45,8 @@ Run              Content
 ``reset_ring``   ring resets in mid-traffic and in each ring cycle of a
                  crossing
 ``reset_both``   both resets together from a random start state
+``counters``     64 passes over 1,024 raw tiles, so TILES and RAW_TILES end at
+                 exactly 2^16 (about 277,000 cycles)
 ================ ==============================================================
 
 The workload counts 8 (n - 1) tiles over the cycles from a command's first
@@ -53,9 +58,10 @@ read at 14 cycles instead (measured 11).
 ======================
 
 All runs together reach the bars of the sign-off command for line and branch
-coverage. The mutant run catches 26 of 30 drawn mutants and 19 of 20 in
-control logic, with one control mutant proved equivalent. The survivors
-below were each examined, and none can be reached by legal stimulus.
+coverage. The default draw of the mutant run catches 26 of 30 mutants and
+19 of 20 in control logic, with one control mutant proved equivalent. Its
+survivors, given in the table below, were each examined, and none can be
+reached by legal stimulus or by a run of bench length.
 
 .. list-table::
    :header-rows: 1
@@ -85,4 +91,51 @@ below were each examined, and none can be reached by legal stimulus.
      - The multiplier holds the level-6 operands from step 4 on, so the
        earlier loads are overwritten before the value is read at step 13.
 
-A second draw (``--seed``) has not been run.
+A second draw with seed 7 (``--seed 7``) caught 27 of 30 mutants, with
+one more set aside by rule, and 18 of 20 in control logic. Its five
+survivors are given in the table below. Three are caught by the tests added
+for them, and two cannot be told from the design by legal stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor (seed 7)
+     - Outcome
+   * - ``hzb_plane_eval`` trailing-zero count of the first low sum, constant
+       1 of a level-2 lower pair inverted
+     - Equivalent. The count reads two low, so the sticky bit is also set at
+       alignment distances of z + 2 and z + 3 (z the true count). At z + 3
+       the lowest one already lands in the sticky position, and at z + 2 in
+       the round position. The sum then changes only in its two lowest
+       bits, which stay nonzero, so the rounding is the same, and the
+       normalizing shift is at most 2 for a distance of 2 or more. A
+       directed simulation of the unit over 4 million planes showed no
+       difference for any group, and the same stimulus finds the opposite
+       fault (a count two high).
+   * - ``hzb_reset_sync`` first flop of the ring reset synchronizer never
+       reset
+     - Equivalent under the interface specification. The flop keeps its 1
+       through a ring reset, so the ring node leaves reset at the second
+       ``ring_clk`` edge after ``ring_rst_n`` rises instead of the third. Only
+       a ``ring_in`` word sampled at that edge could show it, and the
+       interface specification (section 7) allows the first transfer at the
+       third edge.
+   * - ``hzb_csr`` carry flag of RAW_TILES part 1 loaded from part 3
+     - Caught by the ``counters`` run, where RAW_TILES reads 0 instead of
+       0001_0000.
+   * - ``hzb_cmd`` half block count loaded in every preparation step but
+       step 7
+     - The metadata range check then adds the low 13 bits of the previous
+       command's half block count. Caught by the last two commands of
+       ``edges``, a rejected 1920x1080 descriptor (NB = 510) and a 1 x 1
+       tile whose metadata ends exactly at 2^32, which the mutant rejects.
+   * - ``hzb_reducer`` LSB term of the lane maximum compare stuck at 1
+     - The lane then takes a word one LSB below its maximum. Caught by the
+       ``raw`` tiles in which one lane holds 3F40_0001 and then 3F40_0000,
+       and another lane 3E00_0000 and then 3E00_0001.
+
+With these tests a rerun of the same draw catches 28 of 30 mutants, one set
+aside, and 20 of 20 in control logic, so only the two equivalent mutants
+survive. The ``counters`` run takes about 5 s of the bench's 8.3 s of
+simulation, and it alone sets the largest cycle count of a run (277,153).

@@ -239,6 +239,25 @@ def ladder_tiles(rng):
     return tiles
 
 
+# In an LSB tile one beat sets a lane's maximum and another lane's
+# minimum, and the later beats of those lanes miss the bound by one LSB.
+LSB_HIGH = 0x3F40_0001
+LSB_LOW = 0x3E00_0000
+LSB_MIDDLE = 0x3F00_0000
+
+
+def lsb_tiles():
+    tiles = []
+    for lane in range(16):
+        words = [LSB_MIDDLE] * 64
+        down = (lane + 8) % 16
+        for beat in range(4):
+            words[16 * beat + lane] = LSB_HIGH - (beat != 1)
+            words[16 * beat + down] = LSB_LOW + (beat != 1)
+        tiles.append(words)
+    return tiles
+
+
 def raw_close(rng):
     return rng.choice((raw_clustered, raw_halves))(rng)
 
@@ -509,10 +528,11 @@ def case_raw():
     mostly = case.surface(20, 13, mix(clear=1, plane1=1, plane2=1, raw=12))
     case.command(mostly, clear=0x3E80_0000)
 
-    ladders = ladder_tiles(case.rng)
+    ladders = ladder_tiles(case.rng) + lsb_tiles()
     close = raw_sequence(ladders, raw_close)
     cluster = case.surface(20, 16, mix(raw=1), raws=close)
-    case.command(cluster, clear=hzb.ONE, note=f"20x16 tiles, {len(ladders)} lane ladders, then close words")
+    case.command(cluster, clear=hzb.ONE,
+                 note=f"20x16 tiles, {len(ladders)} lane ladder and LSB tiles, then close words")
     return case
 
 
@@ -562,6 +582,15 @@ def case_edges():
     case.command(single, clear=0x3F00_0000, note="1x1 tile, raw")
     single = case.surface(1, 1, mix(clear=1))
     case.command(single, clear=0x3E00_0000, note="1x1 tile, clear")
+
+    # The range check must use this command's block count, not that of the
+    # rejected command before it. The tile's metadata is the last line
+    # below 2^32, which it shares with the 4096x2 surface.
+    case.descriptor(hzb.Descriptor(screen.depth, screen.meta, (1 << 20) - pyramid // 4096, 239, 134,
+                                   hzb.ONE, 0xA),
+                    "1920x1080 pixels, pyramid range ends above 2^32, rejected", False)
+    last = case.surface(1, 1, mix(clear=1), meta=(1 << 26) - 1)
+    case.command(last, clear=0x3F00_0000, note="1x1 tile, metadata range ends at 2^32")
     return case
 
 
@@ -696,9 +725,20 @@ def case_reset_both():
     return case
 
 
+def case_counters():
+    # 64 passes over 1,024 raw tiles take TILES and RAW_TILES to 2^16
+    case = Case("counters", 112, "counters carried into their third part")
+    case.register_totals = True
+    surface = case.surface(32, 32, mix(raw=1), raws=raw_unit)
+    for number in range(64):
+        case.command(surface, clear=hzb.ONE, note=f"32x32 raw tiles, pass {number + 1}")
+    return case
+
+
 RUNS = (
     case_workload, case_plane, case_raw, case_edges, case_conflict, case_backpressure,
     case_back2back, case_ring, case_reset_core, case_reset_ring, case_reset_both,
+    case_counters,
 )
 
 
