@@ -96,3 +96,48 @@ bit order from west to east along the south edge, with bit k of
 ``axi_wdata`` beside bit k of ``axi_rdata``. The AXI4 channel controls sit in
 the middle of the south edge, and the ROP link pins along the north edge in
 descriptor bit order.
+
+6 Hand-off views
+================
+
+The views of each revision are built from its final layout by ``make
+handoff`` into ``build/handoff/a0/`` and ``build/handoff/b0/`` and are never
+committed (``make handoff-a0`` builds A0 alone). Each corner's timing model
+and parasitics are written in a router session of their own, so that no view
+carries another corner's delays. The files are listed below.
+
+=================== ====================================================
+View                File
+=================== ====================================================
+Routed database     ``ymir_hzb.odb``, and ``ymir_hzb.def`` for OpenROAD
+GDS                 ``ymir_hzb.gds``
+Abstract            ``ymir_hzb.lef``
+Timing models       ``ymir_hzb_ss.lib``, ``ymir_hzb_tt.lib``, ``ymir_hzb_ff.lib``
+Netlist             ``ymir_hzb.v`` (no taps, decap or fill)
+Power netlist       ``ymir_hzb_pg.v`` (supplies, taps and decap)
+Parasitics          ``ymir_hzb_ss.spef``, ``ymir_hzb_tt.spef``, ``ymir_hzb_ff.spef``
+Constraints         ``ymir_hzb_func.sdc``, ``ymir_hzb_shift.sdc``
+South pin order     ``pins/south_l2.csv``
+North pin order     ``pins/north_rop.csv``
+=================== ====================================================
+
+The timing models describe the functional mode. They are written from its
+constraints without the driving cells, because the model would otherwise
+count the input driver into every arc. Exceptions with ``-through`` or
+``-to`` are left out of the models, so the scan outputs have clock-to-output
+arcs there although the functional mode leaves them false. The SRAM macros
+have a typical view only and carry their 10% derate at every corner.
+
+The kit has one set of RC rules, so the three SPEF files hold the same
+values, and the corners differ in their cells alone. The constraints are
+written from the layout at the slow corner, with each port budget counted
+from a named register clock pin, and need no helper script.
+
+The abstract blocks every layer that the block uses (M1 to M7) over the
+whole outline. The signal pins lie on M5 along the south and north edges and
+on M6 along the west and east edges, and the supply pins are the M7 straps.
+
+Each pin order lists one pin a row from west to east, with its direction,
+layer and centre in um. Copies are committed under ``doc/pins/`` and are
+held equal to a fresh build of each revision by the sign-off run, so B0
+keeps the pin order of A0.
