@@ -141,3 +141,30 @@ Each pin order lists one pin a row from west to east, with its direction,
 layer and centre in um. Copies are committed under ``doc/pins/`` and are
 held equal to a fresh build of each revision by the sign-off run, so B0
 keeps the pin order of A0.
+
+7 Power
+=======
+
+The block's supply pins are its M7 straps, 1.088 um wide, one of each net
+every 5.4 um along the strip, VDD and VSS 2.7 um apart, running the full
+height of the core. The block uses no metal above M7. The chip must run its
+own M8 straps east to west over every instance as below, and join each of
+them to every M7 strap of its net that it crosses with a full V7 array.
+
+================ ===========================================================
+Item             Requirement
+================ ===========================================================
+Layer            M8, east to west, 1.6 um wide
+Pitch            one VDD and one VSS strap every 21.6 um
+Place            VDD at 9.2 + 21.6 k um and VSS at 12.4 + 21.6 k um above
+                 the block's south edge (k = 0 to 3)
+Crossings        372 on VDD and 376 on VSS, each a V7 array over the
+                 1.088 x 1.6 um overlap
+Drop at M8       the chip's own budget, on top of the block's 3%
+================ ===========================================================
+
+The block's 3% per rail is its drop from these crossings to the cells, and
+the sign-off models each crossing as an ideal source
+(``signoff/ymir_hzb.feeds.toml``, generated from the final layout by
+``flow/feeds.py``). The drop of the chip's M8 and M9 from its bumps to the
+crossings comes on top and is not part of the block's figure.

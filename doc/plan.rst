@@ -457,14 +457,39 @@ the west edge and ``ring_out_*`` and ``scan_out`` on the east edge.
 8.3 Power grid
 --------------
 
-The grid has M1 and M2 rails, M5 and M6 straps and M7 straps, which are the
-block's supply pins. The macros block M1 to M4, so buses cross the macro row
-on M5 to M7, and the macros' M4 supply pins are reached from M6. Signals stay
-on M1 to M7. The static IR drop must stay within 3% of the supply on each
-rail, with 4 mW for each 256x128 macro, 2.5 mW for each 256x64 and 0.8 mW for
-each 64x21. The chip's grid feeds the block's M7 straps at every fifth strap
-(54 um apart) along two lines, 20.5 um and 60.5 um above the die's south
-edge, which gives 18 feed points for each supply net.
+The static IR drop must stay within 3% of the supply on each rail
+(18.9 mV at 0.63 V), with 4 mW for each 256x128 macro, 2.5 mW for each
+256x64 and 0.8 mW for each 64x21 on top of their Liberty power. In the
+workload at SS the block draws 82.5 mW, about 131 mA a rail, and 55.8 mW of
+it flows in the ten macros. Each tag macro takes 3.96 mW (6.3 mA) in
+5.5 x 11.2 um, so the tag cluster sets the grid.
+
+The chip feeds the block through its own M8 straps, which cross every M7
+strap of the block (integration notes, section 7). Each crossing of an M8
+strap with an M7 strap of the same net is a feed point, and
+``flow/feeds.py`` writes them from the final layout. The table below gives
+the grid. Signals use M1 to M7, and the macros block M1 to M4.
+
+======== ========= ========= ============================================
+Layer    Width um  Pitch um  Use
+======== ========= ========= ============================================
+M1, M2   0.018     0.54      rails on the rows, joined at every M5 strap
+M5       0.12      5.4       straps, and 1.35 um over each macro's M4 pins
+M6       0.288     5.4       straps, with V6 arrays at every M7 crossing
+M7       1.088     5.4       straps and supply pins, VDD and VSS 2.7 um apart
+======== ========= ========= ============================================
+
+The grid was sized from the drop at the worst point, split by layer with
+the project's own probe, which solves each rail with chosen layers made
+ideal (run 5 record). With the chip's feeds on the first grid (M7 at
+0.544 um every 10.8 um a net) the tags dropped 23.5 mV on VDD: 11.7 mV in
+M7, 8.0 mV in M6 and its vias, and 3.9 mV in the macro grid and pins. M7
+carries each column's current north or south to the nearest M8 crossing,
+at most 10.8 um away, so doubling its width and halving its pitch cut the
+M7 part to 6.2 mV, and every point of M6 now lies within 1.35 um of an M7
+strap, which cut the M6 part to 0.9 mV. M6 stays at 5.4 um because it is
+the busiest east-west signal layer (29% used), while signals use under 5%
+of M7. The probe gives 1.7% on VDD and 1.5% on VSS for the grid as built.
 
 8.4 Clock tree
 --------------

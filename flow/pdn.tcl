@@ -11,14 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ================================================================
 # M1 and M2 rails on the rows, M5 and M6 straps, M7 straps as the
-# block's supply pins
+# block's supply pins. The chip's M8 straps cross every M7 strap, so M7
+# carries the current north and south to them, and the straps are wide
+# and close because M7 is nearly free of signals here.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4  -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------
 # ymir_hzb.toml  Sign-off configuration of ymir_hzb (A0)
 # ----------------------------------------------------------------
-include = "signoff/ymir_hzb.limits.toml"
+include = ["signoff/ymir_hzb.limits.toml", "signoff/ymir_hzb.feeds.toml"]
 design  = "$design"
 
 [vars]
@@ -46,22 +46,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
-# Power: the chip's grid reaches the M7 straps at feed points on every
-# fifth strap of each net (54 um apart) at two heights 40 um apart
+# Generated views held equal to a fresh build: the feed points of the chip
+# grid and the pin orders for the neighbours
 
-[power.sources]
-VDD = [["M7",   4.868, 20.5], ["M7",  58.868, 20.5], ["M7", 112.868, 20.5], ["M7", 166.868, 20.5],
-       ["M7", 220.868, 20.5], ["M7", 274.868, 20.5], ["M7", 328.868, 20.5], ["M7", 382.868, 20.5],
-       ["M7", 436.868, 20.5],
-       ["M7",   4.868, 60.5], ["M7",  58.868, 60.5], ["M7", 112.868, 60.5], ["M7", 166.868, 60.5],
-       ["M7", 220.868, 60.5], ["M7", 274.868, 60.5], ["M7", 328.868, 60.5], ["M7", 382.868, 60.5],
-       ["M7", 436.868, 60.5]]
-VSS = [["M7",  36.18,  20.5], ["M7",  90.18,  20.5], ["M7", 144.18,  20.5], ["M7", 198.18,  20.5],
-       ["M7", 252.18,  20.5], ["M7", 306.18,  20.5], ["M7", 360.18,  20.5], ["M7", 414.18,  20.5],
-       ["M7", 468.18,  20.5],
-       ["M7",  36.18,  60.5], ["M7",  90.18,  60.5], ["M7", 144.18,  60.5], ["M7", 198.18,  60.5],
-       ["M7", 252.18,  60.5], ["M7", 306.18,  60.5], ["M7", 360.18,  60.5], ["M7", 414.18,  60.5],
-       ["M7", 468.18,  60.5]]
+[[rebuilt]]
+committed = "signoff/ymir_hzb.feeds.toml"
+built     = "$run/final/feeds.toml"
+
+[[rebuilt]]
+committed = "doc/pins/*.csv"
+built     = "build/handoff/a0/pins/*.csv"
 
 # Crossings between the core and ring clocks
 
