@@ -79,6 +79,7 @@ LINE_PINS_WEST = "MX"
 # Pins
 # ================================================================
 PIN_CORNER_KEEP = 3.0           # no pin this close to a corner
+BANK_PIN_KEEP = 1.0             # beyond a line bank's keep-out
 SIDE_LAYERS = {"south": ["M5"], "north": ["M5"], "west": ["M6"], "east": ["M6"]}
 
 AXI_CONTROLS = [                # mid-edge, one channel after another
@@ -243,20 +244,48 @@ def on_site(x):
     return round(x - (x - CORE_MARGIN) % SITE_WIDTH, 3)
 
 
-def spread(names, start, end, layer):
-    """Evenly spaced track positions from start to end, in order."""
+def spread(names, start, end, layer, keep_out=()):
+    """Evenly spaced track positions from start to end, in order, skipping
+    the spans in keep_out."""
     _, offset, pitch = TRACKS[layer]
     if len(names) == 1:
         return [(names[0], snap((start + end) / 2, pitch, offset))]
-    step = (end - start) / (len(names) - 1)
+    spans = []
+    low = start
+    for left, right in sorted(keep_out):
+        if right <= low or left >= end:
+            continue
+        if left > low:
+            spans.append((low, left))
+        low = max(low, right)
+    if low < end:
+        spans.append((low, end))
+    length = sum(right - left for left, right in spans)
+    step = length / (len(names) - 1)
     if step < 2 * pitch:
         sys.exit("floorplan.py: %d pins do not fit between %.1f and %.1f on %s" % (len(names), start, end, layer))
-    return [(name, snap(start + i * step, pitch, offset)) for i, name in enumerate(names)]
+    placed = []
+    for i, name in enumerate(names):
+        along = i * step
+        for left, right in spans:
+            if along <= right - left + 1e-9:
+                placed.append((name, snap(left + along, pitch, offset)))
+                break
+            along -= right - left
+    return placed
 
 
-def pin_plan(ports):
+def pin_plan(ports, macros):
     widths = {name: width for name, _, width in ports}
     pins = []
+
+    # No south or north pin under a pair of line banks or the channel
+    # between them: a bank covers the core's whole height and blocks M1 to
+    # M4, so a pin there can only leave sideways along the core's edge,
+    # which overflowed in run 4, and the channel holds the banks' own pins
+    banks = sorted((x, x + w) for name, x, y, orient, w, h in macros if name.startswith("u_line"))
+    under_banks = [(banks[k][0] - HALO - BANK_PIN_KEEP, banks[k + 1][1] + HALO + BANK_PIN_KEEP)
+                   for k in (0, 2)]
 
     # South: read and write data in bit order, each strobe after its byte,
     # channel controls in the middle
@@ -268,12 +297,12 @@ def pin_plan(ports):
     half = len(data) // 2
     south = data[:half] + expand(AXI_CONTROLS, ports) + data[half:]
     layer = SIDE_LAYERS["south"][0]
-    for name, x in spread(south, PIN_CORNER_KEEP, DIE_WIDTH - PIN_CORNER_KEEP, layer):
+    for name, x in spread(south, PIN_CORNER_KEEP, DIE_WIDTH - PIN_CORNER_KEEP, layer, under_banks):
         pins.append((name, "south", layer, x, 0.0))
 
     layer = SIDE_LAYERS["north"][0]
     north = expand(NORTH_PORTS, ports)
-    for name, x in spread(north, CORE_MARGIN + NORTH_PIN_SPAN[0], CORE_MARGIN + NORTH_PIN_SPAN[1], layer):
+    for name, x in spread(north, CORE_MARGIN + NORTH_PIN_SPAN[0], CORE_MARGIN + NORTH_PIN_SPAN[1], layer, under_banks):
         pins.append((name, "north", layer, x, DIE_HEIGHT))
 
     low, high = (CORE_MARGIN + SIDE_PIN_BAND[0], CORE_MARGIN + SIDE_PIN_BAND[1])
@@ -304,8 +333,8 @@ def main():
 
     sizes = read_lef_sizes(args.lef)
     ports = read_ports(args.netlist, args.top)
-    pins = pin_plan(ports)
     macros = macro_plan(sizes)
+    pins = pin_plan(ports, macros)
 
     # Expected utilization, before taps, scan and repair
     masters = read_masters(args.netlist, args.top)

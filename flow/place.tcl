@@ -155,7 +155,11 @@ foreach edge {south north west east} {
 }
 puts "place: [dict size $anchored] port registers set down at their pins"
 
-global_placement -timing_driven -density $place_density
+# Run 5 overflowed five or six gcell edges by one track each, at the south
+# ends of the bank channels and under the tag cluster. Routability-driven
+# placement swells the cells where global routing finds them short of
+# tracks, and aims at 90% of the capacity so that no edge is left at it.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
 
 dict for {name inst} $anchored {
     $inst setPlacementStatus PLACED
