@@ -39,24 +39,29 @@ CELL_LIBS  := $(foreach f,$(FLAVORS),$(LIB_DIR)/asap7sc7p5t_AO_$(f)VT_SS_nldm_21
                                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(f)VT_SS_nldm_220123.lib)
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 
+# SLVT buffers for the clock tree alone; the rest of the flow may not use them
+CLOCK_FLAVOR := SL
+CELL_LIBS    += $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_FLAVOR)VT_SS_nldm_220122.lib.gz
+
 # Fast corner for hold from the clock tree on; the macros have their typical view only
 FAST_CELL_LIBS := $(foreach f,$(FLAVORS),$(LIB_DIR)/asap7sc7p5t_AO_$(f)VT_FF_nldm_211120.lib.gz \
                                          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(f)VT_FF_nldm_220122.lib.gz \
                                          $(LIB_DIR)/asap7sc7p5t_OA_$(f)VT_FF_nldm_211120.lib.gz \
                                          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(f)VT_FF_nldm_211120.lib.gz \
-                                         $(LIB_DIR)/asap7sc7p5t_SEQ_$(f)VT_FF_nldm_220123.lib)
+                                         $(LIB_DIR)/asap7sc7p5t_SEQ_$(f)VT_FF_nldm_220123.lib) \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_FLAVOR)VT_FF_nldm_220122.lib.gz
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
-CELL_LEFS  := $(foreach f,$(FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+CELL_LEFS  := $(foreach f,$(FLAVORS) $(CLOCK_FLAVOR),$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.lef)
 MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 
 # Small cells crowd the routes, and scan needs a twin of every flop
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_$(CLOCK_FLAVOR)
 
 SITE         := asap7sc7p5t
 TAP_CELL     := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
 
-export TOP THREADS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
+export TOP THREADS PLATFORM_DIR CLOCK_FLAVOR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
 
 # ================================================================
 # Stages
@@ -167,14 +172,14 @@ route: $(ROUTE_DB)
 
 # ---------------- fill, views for sign-off, GDS and picture
 # The kit ships no layout of its fakeram macros, so their cells stay empty in the GDS
-CELL_GDS   := $(foreach f,$(FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+CELL_GDS   := $(foreach f,$(FLAVORS) $(CLOCK_FLAVOR),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
 MACRO_GDS  := $(wildcard $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds))
 EMPTY_GDS  := fakeram.*
 LAYERS_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 FINAL_PNG  := $(FINAL_DIR)/$(TOP).png
 
 $(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DB)
-	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/final.tcl flow/merge_gds.py flow/layout_image.tcl \
+	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/final.tcl flow/merge_gds.py flow/layout_image.tcl flow/feeds.py \
 	    flow/report_paths.tcl flow/libraries.tcl flow/check_macros.tcl tools/tools.mk -- $(CELL_GDS) $(MACRO_GDS)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
@@ -184,6 +189,7 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.sha
 	python3 tools/check_log.py layout $(LOG_DIR)/final.log
 	python3 flow/merge_gds.py --def $(FINAL_DEF) --lyt $(LAYERS_LYT) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --gds $(CELL_GDS) $(MACRO_GDS) --allow-empty '$(EMPTY_GDS)' --out $(FINAL_GDS) 2>&1 | tee $(LOG_DIR)/gds.log
+	python3 flow/feeds.py --def $(FINAL_DEF) --toml $(FINAL_DIR)/feeds.toml
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(FINAL_DEF) OUT_PNG=$(FINAL_PNG) \
 	    openroad -exit -no_splash -threads $(THREADS) flow/layout_image.tcl > $(LOG_DIR)/image.log 2>&1
 	mv $@.tmp $@
@@ -254,13 +260,14 @@ clean:
 
 FORCE:
 include checks/checks.mk
+include flow/handoff.mk
 
 # ================================================================
 # Model, bench and CI
 # ================================================================
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model-test ci-bench ci signoff own-checks
+.PHONY: model-test ci-bench ci signoff signoff-a0 own-checks
 
 # Reference model self-test and case files up to date
 model-test:
@@ -277,8 +284,16 @@ ci: model-test ci-bench ci-flow
 # ================================================================
 # Full rebuild and sign-off
 # ================================================================
-own-checks: final check-floorplan port-skew scan-shift four-state
+# The project's own checks of A0 and the pin orders that the sign-off's
+# rebuilt check compares with the committed copies
+own-checks: final check-floorplan port-skew scan-shift four-state pin-order-a0
 
-signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) \
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS_WHOLE ?= 6
+
+signoff-a0: own-checks
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
 	    -D design=$(DESIGN_JSON) -D run=$(RUN)
+
+signoff: signoff-a0

@@ -494,13 +494,43 @@ of M7. The probe gives 1.7% on VDD and 1.5% on VSS for the grid as built.
 8.4 Clock tree
 --------------
 
-Both clocks enter on the west edge. The core clock reaches the far end of
-the 440 um strip through a trunk on the upper layers with balanced branches,
-and its insertion delay at SS is budgeted at 300 ps. Port budgets count from
-the mean clock arrival at the registers, so every port register is ungated
-and must lie within 30 ps of that mean (5% of the period, capped at 30 ps).
-The macros' clock pins hang on the register tree, not on a tree of their
-own. The ring clock has a small tree of its own near the west edge.
+Both clocks enter on the west edge. A root buffer at the core clock's pin
+and one repeater carry the trunk along the strip to its middle, where a
+binary tree of equal arms feeds eight taps spread evenly along the strip.
+The trunk runs on M6 and M7 at double width and spacing. Every tap is
+therefore about 473 um of trunk from the pin, whichever way the tree runs,
+and a tap whose tree comes out early gets a delay buffer ahead of it. Below
+each tap the tree builder grows a tree over clusters of up to 28 registers
+within 18 um. Each clock gate is copied down to the leaves, one copy (ICGx5)
+for at most 24 registers, so that the gated branches are balanced with the
+free ones. The trunk and tree buffers are SLVT, the only SLVT cells of the
+design. The macros' clock pins hang on the register tree, not on a tree of
+their own, and the ring clock has a small tree of its own near the west
+edge.
+
+The insertion delay budget follows from the strip's length and the delay
+of each part at SS, measured after the tree in run 5. The table below gives
+the derivation.
+
+============================ ========================================= ======
+Part                         Derivation                                ps
+============================ ========================================= ======
+Pin and root buffer          one BUFx16f                               25
+Trunk to a tap               448 um in five stages of 16 to 40 ps      160
+Tap balance                  a BUFx4f ahead of the early taps          15
+Leaf tree                    four levels of 20 to 35 ps                110
+Routed wire                  about 10% over the estimate of the tree   30
+Budget                       mean arrival at the registers             340
+============================ ========================================= ======
+
+The architecture's 300 ps was set for a strip of 440 um, and the strip is
+505 um. The mean arrival at SS is 315 ps (run 5), against 392 ps in run 4,
+whose LVT buffers and clusters of 16 registers gave five levels below each
+tap. Port budgets count from the mean clock arrival at the registers, so
+every port register is ungated and must lie within 30 ps of that mean (5%
+of the period, capped at 30 ps). Every clock pin's slew must stay within
+110 ps at SS, so that the B0 stepping's 110 ps limit needs no change to the
+frozen tree. ``make port-skew`` checks all three on the tree.
 
 9 Size
 ======

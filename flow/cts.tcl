@@ -18,15 +18,20 @@ set core  [$block getCoreArea]
 # ================================================================
 # Settings
 # ================================================================
+# Clock buffers are SLVT, which the rest of the flow may not use. Each
+# stage of the trunk is 20 to 60 ps at SS, and about 500 um of trunk lie
+# between the west pin and any tap, so the faster flavour takes about a
+# fifth off the insertion delay for a few hundred cells.
+set clock_flavor $::env(CLOCK_FLAVOR)
 set tap_count    8
-set trunk_cell   BUFx16f_ASAP7_75t_L
-set tree_cells   {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_cell   BUFx16f_ASAP7_75t_$clock_flavor
+set tree_cells   [lmap cell {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} {string cat $cell _ASAP7_75t_ $clock_flavor}]
 set leaf_slew    60
 set leaf_skew    20
-# Small leaf clusters keep the dense rows of port registers on short,
-# lightly loaded leaves
-set leaf_fanout   16
-set leaf_diameter 12
+# Leaf clusters of 16 registers gave five levels below each tap, and 28
+# gave four. 40 took no further level out.
+set leaf_fanout   28
+set leaf_diameter 18
 # Clock wires stay on M4 and above, the trunk and branches on M6 and M7
 set trunk_layers M6-M7
 
@@ -136,7 +141,9 @@ proc tap_of {x} {
 # place of a leaf buffer and the tree builder balances it with the rest.
 set gate_fanout 24
 set gate_bin    [micron 12.0]
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+# ICGx3 gave 72 to 85 ps at SS on 24 registers, too close to the clock
+# slew limit at TT; ICGx5 drives the same leaf in about half that
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set copies 0
 set gates {}
 foreach iterm $sinks {
@@ -218,6 +225,7 @@ set_case_analysis 0 [get_ports scan_en]
 set ring_net [[$block findBTerm ring_clk] getNet]
 set leaf_nets [lmap net [concat $tap_nets [list $ring_net]] {$net getName}]
 
+unset_dont_use [get_lib_cells $tree_cells]
 clock_tree_synthesis \
     -clk_nets      $leaf_nets \
     -buf_list      $tree_cells \
@@ -227,6 +235,7 @@ clock_tree_synthesis \
     -sink_clustering_size         $leaf_fanout \
     -sink_clustering_max_diameter $leaf_diameter \
     -apply_ndr     none
+set_dont_use [get_lib_cells $tree_cells]
 global_connect
 
 # ================================================================

@@ -15,9 +15,9 @@ set block   [ord::get_db_block]
 # Fill
 # ================================================================
 # Decap first where it fits, then plain fillers. Each gap takes the
-# threshold flavour of its neighbours, so both flavours are offered.
+# threshold flavour of its neighbours, so every flavour is offered.
 set fillers {}
-foreach flavor {R L} {
+foreach flavor [list R L $::env(CLOCK_FLAVOR)] {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fillers ${cell}_ASAP7_75t_$flavor
     }

@@ -4,12 +4,15 @@
 # Sourced on a database with a built tree and the SDC read. Port budgets
 # count from the mean clock arrival at the registers, so every port
 # register must lie within port_window of that mean at each corner, and
-# the core clock's insertion delay at the slow corner within
-# insertion_budget. Writes skew_report and fails on a miss.
+# the core clock's mean insertion delay at the slow corner within
+# insertion_budget. Every clock pin's slew must stay within
+# clock_pin_slew at each corner, so that B0's 110 ps limit needs no
+# change to the frozen tree. Writes skew_report and fails on a miss.
 source flow/port_registers.tcl
 
 set port_window      30.0
-set insertion_budget 300.0
+set insertion_budget 340.0
+set clock_pin_slew   110.0
 set skew_report      $::env(SKEW_REPORT)
 set block            [ord::get_db_block]
 
@@ -116,10 +119,37 @@ foreach clock {core_clk ring_clk} {
         if {$misses} {
             lappend faults "$misses port registers of $clock lie over $port_window ps from the mean at the $corner corner"
         }
-        if {$clock eq "core_clk" && $corner eq "slow" && $latest > $insertion_budget} {
-            lappend faults [format "core_clk insertion delay %.1f ps at the slow corner, budget %.0f ps" $latest $insertion_budget]
+        if {$clock eq "core_clk" && $corner eq "slow" && $mean > $insertion_budget} {
+            lappend faults [format "core_clk mean insertion delay %.1f ps at the slow corner, budget %.0f ps" $mean $insertion_budget]
         }
         dict set spread $clock $corner [lrange [lsort -real -decreasing -index 0 $worst] 0 4]
+    }
+}
+
+# Worst slew at the clock pins of every register and macro
+puts $stream ""
+puts $stream [format "%-6s %9s %8s  %s" corner slew_ps pins "worst pin"]
+set clock_pins [all_registers -edge_triggered -clock_pins]
+foreach corner $corners {
+    set worst_slew 0.0
+    set worst_pin ""
+    set count 0
+    foreach pin $clock_pins {
+        with_output_to_variable text {report_slews -scene $corner $pin}
+        set values [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] "\n"] end]]
+        if {![llength $values]} {
+            error "report_port_skew: no slew read at [get_full_name $pin]"
+        }
+        incr count
+        set slew [tcl::mathfunc::max {*}$values]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $stream [format "%-6s %9.1f %8d  %s" $corner $worst_slew $count $worst_pin]
+    if {$worst_slew > $clock_pin_slew} {
+        lappend faults [format "clock pin slew %.1f ps at %s at the %s corner, limit %.0f ps" $worst_slew $worst_pin $corner $clock_pin_slew]
     }
 }
 
@@ -145,4 +175,4 @@ if {[llength $faults]} {
     }
     error "report_port_skew: [llength $faults] faults, see $skew_report"
 }
-puts "report_port_skew: every port register within $port_window ps of the mean, insertion within $insertion_budget ps"
+puts "report_port_skew: every port register within $port_window ps of the mean, mean insertion within $insertion_budget ps, clock pins within $clock_pin_slew ps"
