@@ -90,11 +90,15 @@ section 4).
 5 Pin order
 ===========
 
-The pin order along each edge is written by the floorplan script
-(``flow/floorplan.py``) and reported with the layout. ``axi_rdata`` runs in
-bit order from west to east along the south edge, with bit k of
-``axi_wdata`` beside bit k of ``axi_rdata``. The AXI4 channel controls sit in
-the middle of the south edge, and the ROP link pins along the north edge in
+The pin orders for both neighbours are written from the final layout by
+``flow/pin_order.py``: ``doc/pins/south_l2.csv`` for the L2 slice (every
+``axi_`` bit from west to east, with its layer and centre) and
+``doc/pins/north_rop.csv`` for the ROP. ``axi_rdata`` runs in bit order
+from west to east along the south edge, with bit k of ``axi_wdata`` beside
+bit k of ``axi_rdata``, and the AXI4 channel controls sit in the middle of
+the edge. No pin lies over a pair of line banks, so the south edge has no
+pins from 14.0 to 61.8 um and from 445.8 to 493.6 um, and the north edge
+none over the western pair. The ROP link pins lie along the north edge in
 descriptor bit order.
 
 6 Hand-off views
@@ -168,3 +172,53 @@ the sign-off models each crossing as an ideal source
 (``signoff/ymir_hzb.feeds.toml``, generated from the final layout by
 ``flow/feeds.py``). The drop of the chip's M8 and M9 from its bumps to the
 crossings comes on top and is not part of the block's figure.
+
+8 Clocks
+========
+
+Both clocks enter on the west edge and are balanced inside the block. The
+chip must deliver each clock to its pin with the insertion delays below
+taken into account, because the port budgets count from the mean arrival at
+the block's registers. The figures are at the port registers after the
+tree (run 5, ``make port-skew``), and the sign-off's own figures for the
+routed layout stand in the README.
+
+=========== ======= ============= ============= ==========================
+Clock       Corner  Mean arrival  Registers     Port registers off mean
+=========== ======= ============= ============= ==========================
+core_clk    SS      315 ps        275 to 364 ps -11.4 to +12.1 ps
+core_clk    FF      211 ps        185 to 240 ps -8.6 to +7.7 ps
+ring_clk    SS      246 ps        229 to 264 ps -0.7 to +0.9 ps
+ring_clk    FF      181 ps        168 to 194 ps -1.2 to +1.3 ps
+=========== ======= ============= ============= ==========================
+
+9 Port budgets
+==============
+
+Each budget below is the part of the core or ring clock period that the
+block takes at its pins, counted from the mean clock arrival at its
+registers, in every corner. The neighbour keeps the rest of the period.
+
+=================================== ======= ============ =============
+Ports                               Mode    Input        Output
+=================================== ======= ============ =============
+``axi_*``                           func    360 ps       360 ps
+``rop_*``                           func    400 ps       400 ps
+``ring_in_*``, ``ring_out_*``       func    2.0 ns       2.0 ns
+every port                          shift   4.0 ns       4.0 ns
+=================================== ======= ============ =============
+
+Inputs are timed as driven by a BUFx4 and outputs as loaded by 5 fF. The
+scan ports are timed in the shift mode alone, and the resets are
+asynchronous inputs with no budget.
+
+10 A0 and B0
+============
+
+B0 is the same design with the same ports, pin orders, outline, clock tree
+and registers as A0. It differs only in being signed off at a hold
+uncertainty of 10 ps (A0: 5 ps) and a maximum transition of 110 ps (A0:
+150 ps), which an ECO on A0's routed database meets with added and resized
+buffers and gates (B0 stepping plan). The chip may take either revision's
+views without a change to its floorplan, power grid or clocks, and each
+revision's timing models and parasitics come from its own layout.
