@@ -261,13 +261,14 @@ clean:
 FORCE:
 include checks/checks.mk
 include flow/handoff.mk
+include eco/b0.mk
 
 # ================================================================
 # Model, bench and CI
 # ================================================================
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model-test ci-bench ci signoff signoff-a0 own-checks
+.PHONY: model-test ci-bench ci signoff signoff-a0 signoff-b0 own-checks
 
 # Reference model self-test and case files up to date
 model-test:
@@ -296,4 +297,11 @@ signoff-a0: own-checks
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
 	    -D design=$(DESIGN_JSON) -D run=$(RUN)
 
-signoff: signoff-a0
+# B0 from A0's final layout, with its own checks on the B0 netlist
+signoff-b0: b0 b0-check b0-generated pin-order-b0
+	+$(MAKE) --no-print-directory scan-shift four-state SCAN_NETLIST=$(B0_NETLIST) STATE_NETLIST=$(B0_NETLIST) \
+	    CHECK_DIR=$(B0_RUN)/checks
+	signoff run signoff/$(TOP)_b0.toml --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
+	    -D design=$(DESIGN_JSON) -D run=$(RUN) -D run_b0=$(B0_RUN)
+
+signoff: signoff-a0 signoff-b0
