@@ -149,8 +149,8 @@ keeps the pin order of A0.
 7 Power
 =======
 
-The block's supply pins are its M7 straps, 1.088 um wide, one of each net
-every 5.4 um along the strip, VDD and VSS 2.7 um apart, running the full
+The block's supply pins are its M7 straps, 0.544 um wide, one of each net
+every 2.7 um along the strip, VDD and VSS 1.35 um apart, running the full
 height of the core. The block uses no metal above M7. The chip must run its
 own M8 straps east to west over every instance as below, and join each of
 them to every M7 strap of its net that it crosses with a full V7 array.
@@ -162,8 +162,8 @@ Layer            M8, east to west, 1.6 um wide
 Pitch            one VDD and one VSS strap every 21.6 um
 Place            VDD at 9.2 + 21.6 k um and VSS at 12.4 + 21.6 k um above
                  the block's south edge (k = 0 to 3)
-Crossings        372 on VDD and 376 on VSS, each a V7 array over the
-                 1.088 x 1.6 um overlap
+Crossings        one at each M7 strap of the net, each a V7 array over
+                 the 0.544 x 1.6 um overlap
 Drop at M8       the chip's own budget, on top of the block's 3%
 ================ ===========================================================
 

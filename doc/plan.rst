@@ -476,7 +476,7 @@ Layer    Width um  Pitch um  Use
 M1, M2   0.018     0.54      rails on the rows, joined at every M5 strap
 M5       0.12      5.4       straps, and 1.35 um over each macro's M4 pins
 M6       0.288     5.4       straps, with V6 arrays at every M7 crossing
-M7       1.088     5.4       straps and supply pins, VDD and VSS 2.7 um apart
+M7       0.544     2.7       straps and supply pins, VDD and VSS 1.35 um apart
 ======== ========= ========= ============================================
 
 The grid was sized from the drop at the worst point, split by layer with
@@ -486,10 +486,12 @@ ideal (run 5 record). With the chip's feeds on the first grid (M7 at
 M7, 8.0 mV in M6 and its vias, and 3.9 mV in the macro grid and pins. M7
 carries each column's current north or south to the nearest M8 crossing,
 at most 10.8 um away, so doubling its width and halving its pitch cut the
-M7 part to 6.2 mV, and every point of M6 now lies within 1.35 um of an M7
-strap, which cut the M6 part to 0.9 mV. M6 stays at 5.4 um because it is
-the busiest east-west signal layer (29% used), while signals use under 5%
-of M7. The probe gives 1.7% on VDD and 1.5% on VSS for the grid as built.
+M7 part to 6.2 mV and the M6 part to 0.9 mV. The deck allows M7 no wider
+than 0.64 um across its direction, so the grid as built carries the same
+copper as two straps of 0.544 um for each net every 5.4 um, which also puts
+every point of M6 within 0.7 um of an M7 strap. M6 stays at 5.4 um because
+it is the busiest east-west signal layer (29% used), while signals use
+under 5% of M7. The drop of the grid as built is given in the README.
 
 8.4 Clock tree
 --------------

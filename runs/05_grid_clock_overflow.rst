@@ -54,7 +54,9 @@ M7 0.544 um every 5.4 um, M6 every 2.7 um        1.50%    1.55%
 ================================================ ======== ========
 
 The M6 option was not taken, because M6 is the busiest east-west signal
-layer. A macro grid with M6 straps over each macro broke the core grid's
+layer. The whole sign-off of run 5 then failed DRC on the 1.088 um straps
+(148 markers of M7.W.2, at most 0.64 um across M7's direction), so run 7
+carries the same copper as two straps of 0.544 um a net every 5.4 um. A macro grid with M6 straps over each macro broke the core grid's
 connectivity (PSM-0069) and was dropped. The probe on run 5's final layout
 gives 1.73% on VDD and 1.45% on VSS, worst at ``u_cache.u_tag2``, with the
 instance power of run 4's workload run. The sign-off's figure is in the
@@ -131,5 +133,26 @@ Utilization, placed                 46.3%        46.2%
 .. image:: ymir_hzb_a0_run5.png
    :width: 600
 
-The picture is run 5's routed layout. The whole sign-off run on it, from a
-clean clone of commit ``2b6e2ab``, is given in the README.
+The picture is run 5's routed layout.
+
+5 Whole sign-off
+================
+
+``make signoff`` from a clean clone of commit ``2b6e2ab`` rebuilt the
+layout (the same as above at eight threads) and ran the whole sign-off
+(54 minutes at six cores). IR drop passed, and DRC failed on the new M7
+straps::
+
+  PASS  ir           2 of 2 items passed, 2504 s
+        note: static, with ideal supplies: VDD at the 372 points of power.sources; VSS at the 376 points of power.sources
+  FAIL  drc          3 of 4 items passed, 3145 s
+        fail rule/M7.W.2: 148 of 'Max. horizontal width of M7 : 640nm' at (79.38, 43.20) in ymir_hzb, ...
+  SIGNOFF FAIL ymir_hzb (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, levels, faults, record
+  figures: ... power_mw=81.268 period_ns=0.8888 setup_slack_ns=0.068019 hold_slack_ns=0.008654 ...
+
+The sign-off's drop was 1.70% on VDD (10.7 mV) and 1.26% on VSS (7.9 mV),
+both at ``u_cache.u_tag2``, and its mean core clock arrival at SS on the
+routed layout 329.4 ps, with the worst clock-pin slew at TT 37.3 ps
+against its 60 ps. Every other check passed, among them slack, clocks, electrical, gate-level
+simulation, mutants, equivalence, LVS and the locked limits, now judged in
+the project's own folder. The straps were redrawn in run 7.
