@@ -680,7 +680,7 @@ foreach inst $changed {
 if {[llength $moved_far]} { fail "moves above $max_move_um um refused: [join $moved_far {, }]" }
 
 set fillers {}
-foreach flavor {R L} {
+foreach flavor [list R L $::env(CLOCK_FLAVOR)] {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fillers ${cell}_ASAP7_75t_$flavor
     }

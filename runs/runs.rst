@@ -75,3 +75,23 @@ taps, fill and macros. Each run has its record in this folder.
      - 0
      - 74,332 placed
      - 46.3%
+   * - 5
+     - ``2b6e2ab``
+     - detailed route, fill, whole sign-off
+     - +61.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 74,079 placed
+     - 46.2%
+   * - 6 (B0)
+     - ``29cabab``
+     - ECO on run 5, reroute, fill, whole sign-off
+     - +61.1
+     - 0
+     - +3.8 (10 ps)
+     - --
+     - 0
+     - 25 cells added
+     - 46.2%

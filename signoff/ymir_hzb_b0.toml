@@ -38,11 +38,11 @@ reason = "B0 re-signs A0's layout at tighter hold uncertainty and transition lim
 
 # Change share: at most 4% of A0's placed cells. The divisor is the
 # placed_cells figure of A0's sign-off run on the layout that B0 starts
-# from (run 5: 79,750).
+# from (run 7: 79,891).
 
 [[goal]]
 figure = "b0_change_share"
-value  = "(cells_added + cells_resized + cells_moved) / 79750"
+value  = "(cells_added + cells_resized + cells_moved) / 79891"
 max    = 0.04
 
 # Generated files equal to a fresh generation (make b0-generated)
