@@ -26,6 +26,9 @@ SHIFT_SDC := constraints/shift.sdc
 # ================================================================
 # Kit: ASAP7 at the slow corner, RVT and LVT
 # ================================================================
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must name the flow scripts' folder that holds platforms/asap7)
+endif
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
