@@ -2,12 +2,14 @@
 # ----------------------------------------------------------------
 # equiv_job.py  Inputs and job file of the equivalence check
 # ----------------------------------------------------------------
-"""Usage: equiv_job.py --netlist NET.v --stages DIR --folder DIR
+"""Usage: equiv_job.py --netlist NET.v (--stages DIR | --golden GOLD.v) --folder DIR
 
 Lays out the folder that eqcheck runs in: in/netlist.v (a copy of the
 layout netlist without the scan outputs, which the RTL ties low), the
 synthesis stages as hints, and job.yaml. The reference in/reference.v is
-written beforehand by 'gatesyn ref --remove-port scan_out'.
+written beforehand by 'gatesyn ref --remove-port scan_out', and its box
+file serves both sides. With --golden the golden is another layout
+netlist, copied the same way, in place of the reference.
 """
 
 import argparse
@@ -44,7 +46,8 @@ def strip_ports(text, top):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages")
+    parser.add_argument("--golden")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--top", default=os.environ.get("TOP", "ymir_hzb"))
     parser.add_argument("--threads", default=os.environ.get("THREADS", "8"))
@@ -56,28 +59,38 @@ def main():
     if not os.path.isfile(os.path.join(inputs, "reference.v")):
         sys.exit("equiv_job.py: no reference in %s" % inputs)
 
+    if (args.stages is None) == (args.golden is None):
+        sys.exit("equiv_job.py: give exactly one of --stages and --golden")
     with open(args.netlist) as source, open(os.path.join(inputs, "netlist.v"), "w") as copy:
         copy.write(strip_ports(source.read(), args.top))
-    shutil.rmtree(os.path.join(inputs, "stages"), ignore_errors=True)
-    shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+    golden = "in/reference.v"
+    if args.golden:
+        golden = "in/golden.v"
+        with open(args.golden) as source, open(os.path.join(folder, golden), "w") as copy:
+            copy.write(strip_ports(source.read(), args.top))
+    else:
+        shutil.rmtree(os.path.join(inputs, "stages"), ignore_errors=True)
+        shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
     libraries = os.environ["CELL_LIBS"].split() + os.environ["MACRO_LIBS"].split()
     quoted = lambda items: "[%s]" % ", ".join("'%s'" % item for item in items)
     lines = [
         "input_paths:",
-        "  - ['in/reference.v', 'in/reference.v.boxes']",
+        "  - ['%s', 'in/reference.v.boxes']" % golden,
         "  - ['in/netlist.v', 'in/reference.v.boxes']",
         "verilog_design1_top: '%s'" % args.top,
         "verilog_design2_top: '%s'" % args.top,
         "liberty_files: %s" % quoted(libraries),
         "mode: replace",
+    ] + ([] if args.golden else [
         "golden_x: free",
         "coarse_cells: true",
+    ]) + [
         "clock: %s" % quoted(CLOCKS),
         # Two clocks: glitches and crossings are left to the crossing check
         "control_rule: off",
         "constants: {%s}" % ", ".join("%s: %d" % item for item in CONSTANTS.items()),
-        "hints: ['in/stages']",
+    ] + ([] if args.golden else ["hints: ['in/stages']"]) + [
         "threads: %s" % args.threads,
         "budget_wall_s: %d" % WALL_SECONDS,
         "report_json: report.json",
