@@ -26,7 +26,7 @@ export TYPICAL_CELL_LIBS
 
 b0_timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(B0_LOG_DIR)/$(2).time
 
-.PHONY: b0 b0-constraints b0-limits b0-generated b0-constraints-bad b0-check b0-check-bad b0-equiv
+.PHONY: b0 b0-constraints b0-limits b0-generated b0-constraints-bad b0-check b0-check-bad b0-equiv b0-equiv-a0
 
 # ================================================================
 # Generated constraints and limits
@@ -102,3 +102,14 @@ b0-equiv: $(B0_DB)
 	$(EQUIV_PREPARE) --netlist $(B0_NETLIST) --stages $(SYNTH_DIR)/stages --folder $(B0_EQUIV_DIR)
 	@log=$$(realpath $(B0_LOG_DIR))/equiv.log; \
 	$(call b0_timed,(cd $$(realpath $(B0_EQUIV_DIR)) && $(EQUIV_CHECK) job.yaml) 2>&1 | tee $$log,equiv)
+
+# B0 netlist against A0's final netlist, which differ by the ECO's buffers
+B0_EQUIV_A0_DIR := $(B0_RUN)/equiv_a0
+
+b0-equiv-a0: $(B0_DB)
+	rm -rf $(B0_EQUIV_A0_DIR) && mkdir -p $(B0_EQUIV_A0_DIR)/in $(B0_LOG_DIR)
+	$(SYNTH_REFERENCE) -o $(B0_EQUIV_A0_DIR)/in/reference.v --findings $(B0_EQUIV_A0_DIR)/in/findings.txt $(RTL_FILES) \
+	    2>&1 | tee $(B0_LOG_DIR)/equiv_a0_reference.log
+	$(EQUIV_PREPARE) --netlist $(B0_NETLIST) --golden $(FINAL_NETLIST) --folder $(B0_EQUIV_A0_DIR)
+	@log=$$(realpath $(B0_LOG_DIR))/equiv_a0.log; \
+	$(call b0_timed,(cd $$(realpath $(B0_EQUIV_A0_DIR)) && $(EQUIV_CHECK) job.yaml) 2>&1 | tee $$log,equiv_a0)

@@ -87,11 +87,31 @@ taps, fill and macros. Each run has its record in this folder.
      - 46.2%
    * - 6 (B0)
      - ``29cabab``
-     - ECO on run 5, reroute, fill, whole sign-off
+     - ECO on run 5, reroute, fill
      - +61.1
      - 0
      - +3.8 (10 ps)
      - --
      - 0
      - 25 cells added
+     - 46.2%
+   * - 7
+     - ``a64d414``
+     - detailed route, fill, whole sign-off
+     - +48.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 79,891 placed
+     - 46.2%
+   * - 8 (B0)
+     - ``a64d414``
+     - ECO on run 7, reroute, fill, whole sign-off
+     - +48.1
+     - 0
+     - +4.8 (10 ps)
+     - --
+     - 0
+     - 24 cells added
      - 46.2%
