@@ -1,8 +1,17 @@
 name,figure,value
-ymir_hzb,cell_area_um2,13223.7
+ymir_hzb,bench_cycles,11385
+ymir_hzb,bench_plane_tiles_per_kcycle,993
+ymir_hzb,bench_raw_tiles_per_kcycle,250
+ymir_hzb,cell_area_um2,13216.6
 ymir_hzb,core_area_um2,42578.3
 ymir_hzb,die_area_um2,43856.6
-ymir_hzb,hold_slack_ns,0.009502
+ymir_hzb,excepted_endpoints,444
+ymir_hzb,exceptions,16
+ymir_hzb,hold_slack_ns,0.008719
+ymir_hzb,max_delays_ns,10.8888
 ymir_hzb,period_ns,0.8888
-ymir_hzb,setup_slack_ns,0.049506
+ymir_hzb,power_mw,82.0522
+ymir_hzb,setup_slack_ns,0.064232
 ymir_hzb,synth_cells,63655
+ymir_hzb,timed_endpoints,82906
+ymir_hzb,wire_length_um,576515
