@@ -179,18 +179,20 @@ crossings comes on top and is not part of the block's figure.
 Both clocks enter on the west edge and are balanced inside the block. The
 chip must deliver each clock to its pin with the insertion delays below
 taken into account, because the port budgets count from the mean arrival at
-the block's registers. The figures are at the port registers after the
-tree (run 5, ``make port-skew``), and the sign-off's own figures for the
-routed layout stand in the README.
+the block's registers. The routed means are the sign-off's on run 7. The
+range of arrivals and the port registers' spread come from ``make
+port-skew`` on the same tree before routing.
 
-=========== ======= ============= ============= ==========================
-Clock       Corner  Mean arrival  Registers     Port registers off mean
-=========== ======= ============= ============= ==========================
-core_clk    SS      315 ps        275 to 364 ps -11.4 to +12.1 ps
-core_clk    FF      211 ps        185 to 240 ps -8.6 to +7.7 ps
-ring_clk    SS      246 ps        229 to 264 ps -0.7 to +0.9 ps
-ring_clk    FF      181 ps        168 to 194 ps -1.2 to +1.3 ps
-=========== ======= ============= ============= ==========================
+=========== ======= ============== ============= ==========================
+Clock       Corner  Mean (routed)  Tree stage    Port registers off mean
+=========== ======= ============== ============= ==========================
+core_clk    SS      343 ps         292 to 382 ps -7.2 to +5.7 ps
+core_clk    FF      237 ps         194 to 247 ps -3.7 to +5.6 ps
+ring_clk    SS      218 ps         233 to 268 ps -0.6 to +0.5 ps
+ring_clk    FF      159 ps         171 to 198 ps -1.0 to +1.0 ps
+=========== ======= ============== ============= ==========================
+
+B0 keeps A0's tree, so both revisions have the same insertion delays.
 
 9 Port budgets
 ==============
