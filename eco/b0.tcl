@@ -9,7 +9,10 @@ file mkdir $reports $work
 
 # Limits of B0, and the targets that the fixes aim at
 set slew_limit    110.0
-set slew_target   100.0
+# The sign-off's own timer read 117 ps on a net that this stage timed
+# under 100 ps (run 8), about 10% more, so the fixes aim 20 ps under the
+# limit
+set slew_target   90.0
 set hold_margin   2.0
 set change_budget 0.04
 set hold_budget   0.08
@@ -496,16 +499,20 @@ proc fix_slew {bound} {
                 puts "b0: resized [$inst getName] to $next for $name"
                 continue
             }
-            set place [centroid $net]
+        }
+        # A weak driver gets the buffer beside it, to drive the whole wire:
+        # one at the loads left it a long wire into the buffer (135 ps,
+        # run 8). A long wire is split halfway to the loads instead.
+        if {$type eq "inst"} {
+            lassign [[$term getInst] getLocation] x y
         } else {
-            # A frozen driver keeps its net, so the buffer goes beside it
-            if {$type eq "inst"} {
-                lassign [[$term getInst] getLocation] x y
-            } else {
-                set box [$term getBBox]
-                set x [$box xMin]; set y [$box yMin]
-            }
-            set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            set box [$term getBBox]
+            set x [$box xMin]; set y [$box yMin]
+        }
+        set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[net_cause $net] eq "wire"} {
+            lassign [centroid $net] load_x load_y
+            set place [list [expr {([lindex $place 0] + $load_x) / 2}] [expr {([lindex $place 1] + $load_y) / 2}]]
         }
         set place [free_site {*}$place $slew_buffer]
         if {$kind eq "gate" || $kind eq "repair_buffer" || $kind eq "port_buffer"} {

@@ -40,49 +40,59 @@ Net                 Slew (SS)  Driver and cause
 =================== ========== ===================================
 
 The gate estimated 4 changes against 3,195 (4% of A0's 79,891 cells) and a
-hold-buffer area of 2.52% against 8%, so the stage went on.
+hold-buffer area of 2.52% against 8%, so the stage went on. The census
+counts pins over 110 ps, while the fixes aim lower (section 2).
 
 2 Fixes
 =======
 
-The fixes aim at 100 ps, so the stage took on 28 nets over 100 ps in its
-first round and one more in its second. The nets driven by a register got
-a BUFx4 beside the register that takes every load, put in with odb calls
-(15 of them), because the repair commands refuse a net with a dont-touch
-register on either side. The other nets got a BUFx4 near their loads, and
-five repair buffers and gates were resized where fill gave them room
-(``rebuffer9605`` to INVx4, ``rebuffer10273`` and ``rebuffer10275`` to
-BUFx3, ``_065507_`` and ``_069393_`` to INVx2). No hold or setup repair was
-needed. 142 fill and decap cells came out around the changed cells and the
-gaps were filled again, 57 nets were routed again, and the router's check
-and the antenna report were empty. The stage takes under a minute at
-eight threads.
+The first stage aimed at 100 ps. It buffered 24 nets and resized five
+cells (0.138% of A0's cells), and its own timing of the routed result met
+110 ps everywhere. The whole sign-off of that layout then failed its
+electrical check on one pin, ``load_slew18896/A`` at 117 ps at SS, a net
+that the stage had timed under 100 ps. The stage's timer reads slews about
+10% lower than the sign-off's on the same layout (``_069354_/A`` 107.8 ps
+against 118.4 ps on A0), so the fixes now aim at 90 ps. An aim of 85 ps
+took 1,163 nets and did not converge in three rounds.
+
+At 90 ps the first round took 482 nets. Buffers at the loads' centre left
+weak drivers a long wire into the new buffer (135 ps at one buffer's
+input), so a weak driver now gets its buffer beside it and a long wire is
+split halfway to its loads. The nets driven by a register got a BUFx4
+beside the register that takes every load, put in with odb calls (358 of
+them), because the repair commands refuse a net with a dont-touch register
+on either side. Other nets got a BUFx4 (56) or a larger driver where fill
+gave it room (70). No hold or setup repair was needed. 2,265 fill and decap
+cells came out around the changed cells and the gaps were filled again,
+986 nets were routed again, and the router's check and the antenna report
+were empty. The stage takes 88 s at eight threads.
 
 The changes against A0 are listed below, from the stage's report.
 
 ================================= =======
 Change (``changes.rpt``)          Count
 ================================= =======
-Cells added (slew buffers)        24
-Cells resized                     25
-Cells moved                       1
-Share of A0's cells changed       0.138%
+Cells added (slew buffers)        414
+Cells resized                     389
+Cells moved                       18
+Share of A0's cells changed       2.08%
 Hold-buffer share of cell area    2.52%
 ================================= =======
 
-Twenty of the 25 resized cells are refill cells that took the name of an
-A0 filler of another size, and the moved cell is a filler too.
+319 of the 389 resized cells are refill cells that took the name of an A0
+filler of another size, and the moved cells are fill too.
 
 3 Result
 ========
 
 After the reroute the layout was extracted again and timed at the B0
-limits. Setup and hold slack are unchanged in every scene and no pin is
-over 110 ps. ``make b0-check`` compares every flip-flop, latch and macro
-with A0 and finds none moved or resized, and it fails as planned on a
-damaged copy (``make b0-check-bad``). The scan shift through every chain
-and the four-state reset simulation pass on the B0 netlist, and the B0 feed
-points and pin orders equal A0's committed ones.
+limits: no pin is over 110 ps at any corner (six lie between 90 and
+110 ps at SS), setup slack at SS went from +48.1 to +48.3 ps and hold at
+FF is unchanged at +4.8 ps. ``make b0-check`` compares every flip-flop,
+latch and macro with A0 and finds none moved or resized, and it fails as
+planned on a damaged copy (``make b0-check-bad``). The scan shift through
+every chain and the four-state reset simulation pass on the B0 netlist,
+and the B0 feed points and pin orders equal A0's committed ones.
 
 Equivalence was shown in two steps. ``make b0-equiv-a0`` proves the B0
 netlist equal to A0's final netlist with the scan enable at 0 (EQUIVALENT,
