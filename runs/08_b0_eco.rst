@@ -107,5 +107,37 @@ RTL.
 The stage was first tried on run 4's layout (three buffers, one resized
 inverter, 0.014%) and on run 5's (25 buffers, one resized buffer, 0.122%).
 None of these runs needed the hold repair or the setup sizing, so those
-parts of the stage have not been exercised on a real miss. The whole
-sign-off of B0 is given in the README.
+parts of the stage have not been exercised on a real miss.
+
+4 Whole sign-off
+================
+
+``make signoff-b0 SIGNOFF_FLAGS=--record`` from a clean clone of commit
+``31ed27d`` rebuilt B0 from A0's run-7 layout, ran the project's checks of
+B0 (hold-buffer share and frozen registers, scan shift, four-state, pin
+orders, generated files) and the whole sign-off of the B0 configuration
+(47 minutes at ten cores). It ended::
+
+  PASS  frozen       6 of 6 items passed, 732 s
+  PASS  electrical   13 of 13 items passed, 685 s
+  SIGNOFF PASS ymir_hzb_b0: 30 passed; not applicable: antenna, levels, faults, record
+
+and wrote B0's rows of ``runs/signoff.csv``. The sign-off counts 414 cells
+added, 70 resized and 18 moved, a change share of 0.63% of A0's cells (it
+does not count the renamed refill). A longer excerpt stands in
+``signoff_b0_run8.txt``.
+
+=================================== ============= =============
+Figure (sign-off)                   A0 (run 7)    B0 (run 8)
+=================================== ============= =============
+Setup slack, func, SS               +64.2 ps      +64.4 ps
+Hold slack, FF                      +8.7 ps (5)   +3.7 ps (10)
+Worst data slew, SS                 118.4 ps      102.4 ps
+Transition limit                    150 ps        110 ps
+IR drop, VDD / VSS                  1.50 / 1.46%  1.50 / 1.46%
+Power, workload at SS               82.1 mW       82.1 mW
+Frozen logic, tree, pins, outline   --            0 changes
+=================================== ============= =============
+
+.. image:: ymir_hzb_b0_run8.png
+   :width: 600

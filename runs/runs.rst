@@ -106,12 +106,12 @@ taps, fill and macros. Each run has its record in this folder.
      - 79,891 placed
      - 46.2%
    * - 8 (B0)
-     - ``a64d414``
+     - ``31ed27d``
      - ECO on run 7, reroute, fill, whole sign-off
      - +48.1
      - 0
      - +4.8 (10 ps)
      - --
      - 0
-     - 24 cells added
+     - 414 cells added
      - 46.2%

@@ -15,3 +15,20 @@ ymir_hzb,setup_slack_ns,0.064232
 ymir_hzb,synth_cells,63655
 ymir_hzb,timed_endpoints,82906
 ymir_hzb,wire_length_um,576515
+ymir_hzb_b0,b0_change_share,0.00628356
+ymir_hzb_b0,bench_cycles,11385
+ymir_hzb_b0,bench_plane_tiles_per_kcycle,993
+ymir_hzb_b0,bench_raw_tiles_per_kcycle,250
+ymir_hzb_b0,cell_area_um2,13259.9
+ymir_hzb_b0,core_area_um2,42578.3
+ymir_hzb_b0,die_area_um2,43856.6
+ymir_hzb_b0,excepted_endpoints,444
+ymir_hzb_b0,exceptions,16
+ymir_hzb_b0,hold_slack_ns,0.003719
+ymir_hzb_b0,max_delays_ns,10.8888
+ymir_hzb_b0,period_ns,0.8888
+ymir_hzb_b0,power_mw,82.0807
+ymir_hzb_b0,setup_slack_ns,0.064368
+ymir_hzb_b0,synth_cells,63655
+ymir_hzb_b0,timed_endpoints,82906
+ymir_hzb_b0,wire_length_um,577239
