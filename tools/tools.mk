@@ -37,3 +37,9 @@ SIMULATE_FOUR_STATE = $(SIMULATE) -nospecify --threads $(2) --top $(1) $(addpref
 # Job file and the netlist copy without scan outputs
 EQUIV_PREPARE = python3 tools/equiv_job.py
 EQUIV_CHECK   = $(EQUIV_TOOL) --config
+
+# Passes only where a run ended with a difference found (exit 1 and its
+# verdict): $(EQUIV_MUST_DIFFER) EXIT_CODE LOG
+EQUIV_MUST_DIFFER = sh -c 'if test "$$0" = 1 && grep -q "Verdict: NOT-EQUIVALENT" "$$1"; then \
+                    echo "equivalence: the planted difference was found ($$1)"; else \
+                    echo "equivalence: no difference found (exit $$0, $$1)"; exit 1; fi'
