@@ -95,7 +95,7 @@ FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 STAMP = python3 flow/stamp.py
 timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(2).time
 
-.PHONY: all synth floorplan place cts route final equiv early check-floorplan check-floorplan-bad check-flow-bad \
+.PHONY: all synth floorplan place cts route final equiv equiv-final early check-floorplan check-floorplan-bad check-flow-bad \
         port-skew port-skew-bad \
         ci-flow clean FORCE
 all: final
@@ -250,6 +250,17 @@ equiv: $(PLACE_DB)
 	@log=$$(realpath $(LOG_DIR))/equiv.log; \
 	$(call timed,(cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CHECK) job.yaml) 2>&1 | tee $$log,equiv)
 
+# Final netlist against the placed one, which 'equiv' proves against the RTL:
+# the clock tree, its gate copies and the repairs lie between the two
+EQUIV_FINAL_DIR := $(RUN)/equiv_final
+equiv-final: $(PLACE_DB) $(FINAL_DB)
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(SYNTH_REFERENCE) -o $(EQUIV_FINAL_DIR)/in/reference.v --findings $(EQUIV_FINAL_DIR)/in/findings.txt $(RTL_FILES) \
+	    2>&1 | tee $(LOG_DIR)/equiv_final_reference.log
+	$(EQUIV_PREPARE) --netlist $(FINAL_NETLIST) --golden $(PLACE_NETLIST) --folder $(EQUIV_FINAL_DIR)
+	@log=$$(realpath $(LOG_DIR))/equiv_final.log; \
+	$(call timed,(cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_CHECK) job.yaml) 2>&1 | tee $$log,equiv_final)
+
 # Constraints and taps of the placed design, by the sign-off command
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 early: $(PLACE_DB)
@@ -301,7 +312,7 @@ signoff-a0: own-checks
 	    -D design=$(DESIGN_JSON) -D run=$(RUN)
 
 # B0 from A0's final layout, with its own checks on the B0 netlist
-signoff-b0: b0 b0-check b0-generated pin-order-b0
+signoff-b0: b0 b0-check b0-equiv-chain b0-equiv-chain-bad b0-generated pin-order-b0
 	+$(MAKE) --no-print-directory scan-shift four-state SCAN_NETLIST=$(B0_NETLIST) STATE_NETLIST=$(B0_NETLIST) \
 	    CHECK_DIR=$(B0_RUN)/checks
 	signoff run signoff/$(TOP)_b0.toml --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \

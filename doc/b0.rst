@@ -148,7 +148,15 @@ unmoved registers and macros are the project's own check.
 =============
 
 The B0 netlist is proved equal to the unchanged RTL with the scan enable
-held at 0, exactly as A0's, and the sign-off's equiv and rtl checks run on
-B0. Equivalence does not see the scan chains, so the scan shift
+held at 0, exactly as A0's, by a chain of three proofs of the equivalence
+tool (``make b0-equiv-chain``): the RTL against A0's placed netlist, the
+placed netlist against A0's final netlist (clock tree, clock-gate copies
+and repairs), and A0's final netlist against B0's (the ECO's buffers).
+Each link passes only on EQUIVALENT. The single proof of B0's netlist
+against the RTL (``make b0-equiv``) ends inconclusive, because the copied
+clock gates leave the registers unpaired; the chain stands in for it.
+``make b0-equiv-chain-bad`` changes one gate of B0's netlist and passes
+only if the last link then finds a difference. The sign-off's equiv and
+rtl checks run on B0 as well. Equivalence does not see the scan chains, so the scan shift
 simulation through every chain and the four-state reset simulation run on
 B0's netlist too.

@@ -26,7 +26,7 @@ export TYPICAL_CELL_LIBS
 
 b0_timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(B0_LOG_DIR)/$(2).time
 
-.PHONY: b0 b0-constraints b0-limits b0-generated b0-constraints-bad b0-check b0-check-bad b0-equiv b0-equiv-a0
+.PHONY: b0 b0-constraints b0-limits b0-generated b0-constraints-bad b0-check b0-check-bad b0-equiv b0-equiv-a0 b0-equiv-chain b0-equiv-chain-bad
 
 # ================================================================
 # Generated constraints and limits
@@ -113,3 +113,22 @@ b0-equiv-a0: $(B0_DB)
 	$(EQUIV_PREPARE) --netlist $(B0_NETLIST) --golden $(FINAL_NETLIST) --folder $(B0_EQUIV_A0_DIR)
 	@log=$$(realpath $(B0_LOG_DIR))/equiv_a0.log; \
 	$(call b0_timed,(cd $$(realpath $(B0_EQUIV_A0_DIR)) && $(EQUIV_CHECK) job.yaml) 2>&1 | tee $$log,equiv_a0)
+
+# B0 against the RTL in three proofs, each by the equivalence tool: the RTL
+# against the placed netlist, that against A0's final netlist (clock tree,
+# gate copies, repairs), and that against B0's (the ECO's buffers). Each
+# passes only on EQUIVALENT, so the chain passes only if all three do.
+b0-equiv-chain: equiv equiv-final b0-equiv-a0
+
+# The chain's last link on a B0 netlist with one gate changed: passes only
+# if the equivalence tool ends with a difference found
+B0_EQUIV_BAD_DIR := $(B0_RUN)/equiv_bad
+b0-equiv-chain-bad: $(B0_DB)
+	rm -rf $(B0_EQUIV_BAD_DIR) && mkdir -p $(B0_EQUIV_BAD_DIR)/in $(B0_EQUIV_BAD_DIR)/src $(B0_LOG_DIR)
+	python3 tests/cases/bad_netlist.py $(B0_NETLIST) $(B0_EQUIV_BAD_DIR)/src/bad.v
+	$(SYNTH_REFERENCE) -o $(B0_EQUIV_BAD_DIR)/in/reference.v --findings $(B0_EQUIV_BAD_DIR)/in/findings.txt $(RTL_FILES) \
+	    2>&1 | tee $(B0_LOG_DIR)/equiv_bad_reference.log
+	$(EQUIV_PREPARE) --netlist $(B0_EQUIV_BAD_DIR)/src/bad.v --golden $(FINAL_NETLIST) --folder $(B0_EQUIV_BAD_DIR)
+	@log=$$(realpath $(B0_LOG_DIR))/equiv_bad.log; \
+	rc=0; (cd $$(realpath $(B0_EQUIV_BAD_DIR)) && $(EQUIV_CHECK) job.yaml) > $$log 2>&1 || rc=$$?; \
+	$(EQUIV_MUST_DIFFER) $$rc $$log
