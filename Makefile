@@ -96,7 +96,7 @@ STAMP = python3 flow/stamp.py
 timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(2).time
 
 .PHONY: all synth floorplan place cts route final equiv equiv-final early check-floorplan check-floorplan-bad check-flow-bad \
-        port-skew port-skew-bad \
+        port-skew port-skew-bad clock-split \
         ci-flow clean FORCE
 all: final
 
@@ -234,6 +234,17 @@ port-skew: $(CTS_DB)
 	IN_DB=$(CTS_DB) SDC=$(FUNC_SDC) SKEW_REPORT=$(SKEW_REPORT) $(PLACE_AND_ROUTE) flow/port_skew.tcl \
 	    2>&1 | tee $(LOG_DIR)/port_skew.log
 	@cat $(SKEW_REPORT)
+
+# Where the routed tree gains its delay: the trunk's stages at the tree
+# stage's estimate and on the sign-off's SS extraction of the final layout
+SPLIT_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+clock-split: $(CTS_DB) $(FINAL_DB)
+	@test -f $(SPLIT_SPEF) || { echo "clock-split: no extraction $(SPLIT_SPEF); run the sign-off first"; exit 1; }
+	IN_DB=$(CTS_DB) SDC=$(FUNC_SDC) SPEF= SPLIT_REPORT=$(RUN)/cts/reports/clock_split.rpt \
+	    $(PLACE_AND_ROUTE) flow/clock_split.tcl 2>&1 | tee $(LOG_DIR)/clock_split_cts.log
+	IN_DB=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(SPLIT_SPEF) SPLIT_REPORT=$(RUN)/final/reports/clock_split.rpt \
+	    $(PLACE_AND_ROUTE) flow/clock_split.tcl 2>&1 | tee $(LOG_DIR)/clock_split_final.log
+	@paste -d'|' $(RUN)/cts/reports/clock_split.rpt $(RUN)/final/reports/clock_split.rpt
 
 # The same report must refuse a port register whose clock comes late
 port-skew-bad: $(CTS_DB)
