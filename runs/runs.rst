@@ -115,3 +115,33 @@ taps, fill and macros. Each run has its record in this folder.
      - 0
      - 414 cells added
      - 46.2%
+   * - 9
+     - ``ded82c8``
+     - release sign-off of A0 (same layout as run 7)
+     - +48.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 79,891 placed
+     - 46.2%
+   * - 10 (B0)
+     - ``44e2b68``
+     - release sign-off of B0 (same layout as run 8)
+     - +48.1
+     - 0
+     - +4.8 (10 ps)
+     - --
+     - 0
+     - 414 cells added
+     - 46.2%
+   * - 11 (trial)
+     - ``8836437`` and a 0.16 um trunk rule
+     - detailed route, fill, sign-off clocks, slack, electrical
+     - +34.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - --
+     - --
