@@ -26,7 +26,7 @@ export TYPICAL_CELL_LIBS
 
 b0_timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(B0_LOG_DIR)/$(2).time
 
-.PHONY: b0 b0-constraints b0-limits b0-generated b0-constraints-bad b0-check b0-check-bad b0-equiv b0-equiv-a0 b0-equiv-chain b0-equiv-chain-bad
+.PHONY: b0 b0-constraints b0-limits b0-generated b0-constraints-bad b0-check b0-check-bad b0-equiv b0-equiv-a0 b0-equiv-chain b0-equiv-chain-bad b0-stress
 
 # ================================================================
 # Generated constraints and limits
@@ -132,3 +132,18 @@ b0-equiv-chain-bad: $(B0_DB)
 	@log=$$(realpath $(B0_LOG_DIR))/equiv_bad.log; \
 	rc=0; (cd $$(realpath $(B0_EQUIV_BAD_DIR)) && $(EQUIV_CHECK) job.yaml) > $$log 2>&1 || rc=$$?; \
 	$(EQUIV_MUST_DIFFER) $$rc $$log
+
+# A trial of the stage's hold and setup repair, which B0's own limits do
+# not call on: the stage on A0's layout with 20 ps of hold and 82 ps of
+# setup uncertainty (A0's layout then misses both), in a folder of its own.
+# It passes only if the stage closes every miss within its own limits.
+B0_STRESS_RUN   := build/$(TOP)_b0_stress
+B0_STRESS_HOLD  ?= 20
+B0_STRESS_SETUP ?= 82
+b0-stress: $(FINAL_DB)
+	rm -rf $(B0_STRESS_RUN) && mkdir -p $(B0_STRESS_RUN)/constraints
+	python3 tests/cases/stress_b0_sdc.py --hold $(B0_STRESS_HOLD) --setup $(B0_STRESS_SETUP) \
+	    --out $(B0_STRESS_RUN)/constraints $(B0_FUNC_SDC) $(B0_SHIFT_SDC)
+	+$(MAKE) --no-print-directory b0 B0_RUN=$(B0_STRESS_RUN) \
+	    B0_FUNC_SDC=$(B0_STRESS_RUN)/constraints/func.sdc B0_SHIFT_SDC=$(B0_STRESS_RUN)/constraints/shift.sdc
+	@cat $(B0_STRESS_RUN)/final/reports/changes.rpt

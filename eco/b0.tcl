@@ -77,6 +77,14 @@ foreach mode {func shift} {
     read_sdc $::env(SDC_[string toupper $mode])
 }
 
+# The hold uncertainty that the reports name, as the func constraints set it
+set handle [open $::env(SDC_FUNC)]
+set sdc_text [read $handle]
+close $handle
+if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> hold_uncertainty]} {
+    fail "no hold uncertainty in $::env(SDC_FUNC)"
+}
+
 # The fixes aim under the limit, on both modes
 proc limit_slew {value} {
     foreach mode {func shift} {
@@ -171,6 +179,9 @@ proc slow_pins {scene bound} {
     foreach line [split [read [set handle [open $file]]] \n] {
         if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit slew slack]} {
             if {$slew > $bound} { lappend found [list $pin $slew] }
+        } elseif {[regexp {\((VIOLATED|MET)\)} $line]} {
+            close $handle
+            fail "slew report of $scene: unparsed row '$line'"
         }
     }
     close $handle
@@ -183,10 +194,15 @@ proc hold_ends {scene bound} {
     set file $work/hold_$scene.rpt
     report_checks -path_delay min -scenes $scene -slack_max $bound -group_path_count 100000 \
         -endpoint_path_count 1 -format end -digits 2 > $file
+    # A row is the pin, its cell in brackets, required, actual and slack;
+    # a row that names a slack verdict but does not parse stops the stage
     set found {}
     foreach line [split [read [set handle [open $file]]] \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack]} {
+        if {[regexp {^(\S+)(?:\s+\([^)]*\))?\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack]} {
             lappend found [list $pin $slack]
+        } elseif {[regexp {\((VIOLATED|MET)\)} $line]} {
+            close $handle
+            fail "hold report of $scene: unparsed row '$line'"
         }
     }
     close $handle
@@ -262,7 +278,7 @@ proc survey {bound_slew bound_hold} {
 # ================================================================
 set census [survey $slew_limit 0]
 set out [open $reports/census.rpt w]
-puts $out "B0 census of A0's layout at $slew_limit ps and 10 ps of hold uncertainty"
+puts $out "B0 census of A0's layout at $slew_limit ps and $hold_uncertainty ps of hold uncertainty"
 puts $out ""
 puts $out [format "%-10s %10s %10s %12s %12s" scene setup_ps hold_ps hold_ends slow_pins]
 set slow_nets [dict create]
@@ -550,14 +566,26 @@ proc fix_slew {bound} {
     return [dict size $nets]
 }
 
-# Hold buffers of the repair take B0's own prefix
-proc rename_hold {} {
-    global a0
+# Cells that the repairs add are left on top of the fill, and clusters
+# of them were legalized up to 171 um away. Each takes the nearest
+# stretch of fill wide enough, once; hold buffers take B0's own prefix.
+set sited [dict create]
+proc site_repair_cells {} {
+    global a0 sited
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[info exists a0($name)] || ![string match hold* $name]} continue
-        $inst rename eco_$name
+        if {[info exists a0($name)] || [string match eco_slew* $name] || [dict exists $sited $name]} continue
+        if {[is_fill [$inst getMaster]]} continue
+        if {[string match hold* $name]} {
+            set name eco_$name
+            $inst rename $name
+        }
+        lassign [$inst getLocation] x y
+        lassign [free_site [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[$inst getMaster] getName]] px py
+        $inst setLocation [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+        dict set sited $name 1
         incr count
     }
     return $count
@@ -586,13 +614,16 @@ while {$round < $max_rounds && !$clean} {
         repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
         refresh_parasitics
     }
-    rename_hold
+    site_repair_cells
 
     # Setup by sizing alone
     set late 0
     foreach scene $scenes { if {[sta::worst_slack -max -scene $scene] < 0} { set late 1 } }
     if {$late} {
-        repair_timing -setup -sequence size -skip_cell_moves -skip_placing_again
+        # Sizing first, threshold voltage too (SLVT stays barred), then
+        # buffers, which take sites as the hold buffers do
+        repair_timing -setup -sequence {size vt_swap buffer} -skip_cell_moves -skip_placing_again
+        site_repair_cells
         refresh_parasitics
     }
 
@@ -619,10 +650,15 @@ foreach scene $scenes {
 # ================================================================
 # Placement of new and resized cells
 # ================================================================
+# New, resized, and moved by a repair (fill aside): a moved cell that
+# stayed locked overlapped its neighbour in a trial at 20 ps of hold
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists a0($name)] || [lindex $a0($name) 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {![is_fill [$inst getMaster]] && [$inst getLocation] ne [lrange $a0($name) 1 2]} {
+        puts "b0: [$inst getName] was moved by a repair"
         lappend changed $inst
     }
 }
@@ -739,7 +775,7 @@ write_verilog -remove_cells [list $::env(TAP_CELL) FILLER* DECAP*] $::env(OUT_NE
 # ================================================================
 # Changes against A0
 # ================================================================
-set counts [dict create added 0 fill_added 0 resized 0 moved 0 removed 0 fill_removed 0]
+set counts [dict create added 0 fill_added 0 resized 0 fill_resized 0 moved 0 removed 0 fill_removed 0]
 set names [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -750,7 +786,11 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign $a0($name) old x y
-    if {$old ne [$master getName]} { dict incr counts resized }
+    if {$old ne [$master getName]} {
+        # Refill that took an A0 filler's name is fill, not a resized cell
+        set fill_name {^(FILLER|DECAP)}
+        dict incr counts [expr {[regexp $fill_name $old] && [regexp $fill_name [$master getName]] ? "fill_resized" : "resized"}]
+    }
     lassign [$inst getLocation] nx ny
     if {$nx != $x || $ny != $y} { dict incr counts moved }
 }
@@ -766,8 +806,11 @@ foreach inst [$block getInsts] {
     set eco_hold_area [expr {$eco_hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr eco_hold
 }
-set share [expr {double([dict get $counts added] + [dict get $counts fill_added] + [dict get $counts resized] \
-                 + [dict get $counts moved]) / $a0_cells}]
+# The share counts cells as the sign-off's change goal does: added and
+# resized cells, fill aside, and every moved cell
+set share [expr {double([dict get $counts added] + [dict get $counts resized] + [dict get $counts moved]) / $a0_cells}]
+set churn [expr {double([dict get $counts added] + [dict get $counts fill_added] + [dict get $counts resized] \
+                 + [dict get $counts fill_resized] + [dict get $counts moved]) / $a0_cells}]
 set out [open $reports/changes.rpt w]
 puts $out "B0 changes against A0's final layout"
 puts $out ""
@@ -775,13 +818,15 @@ puts $out [format "%-34s %8d" "cells added (buffers, delay cells)" [dict get $co
 puts $out [format "%-34s %8d" "  of them slew buffers"            $slew_buffers]
 puts $out [format "%-34s %8d" "  of them hold buffers"            $eco_hold]
 puts $out [format "%-34s %8d" "fill and decap added"             [dict get $counts fill_added]]
-puts $out [format "%-34s %8d" "cells resized"                    [dict get $counts resized]]
+puts $out [format "%-34s %8d" "cells resized (fill aside)"       [dict get $counts resized]]
+puts $out [format "%-34s %8d" "fill renamed to another size"     [dict get $counts fill_resized]]
 puts $out [format "%-34s %8d" "cells moved"                      [dict get $counts moved]]
 puts $out [format "%-34s %8d" "cells removed"                    [dict get $counts removed]]
 puts $out [format "%-34s %8d" "fill and decap removed"           [dict get $counts fill_removed]]
 puts $out [format "%-34s %8d" "nets routed again"                [dict size $touched]]
 puts $out [format "%-34s %8d" "A0 cells (no fill, taps, macros)" $a0_cells]
 puts $out [format "%-34s %7.3f%%  (at most %.0f%%)" "share changed" [expr {100.0 * $share}] [expr {100.0 * $change_budget}]]
+puts $out [format "%-34s %7.3f%%" "share with fill counted" [expr {100.0 * $churn}]]
 puts $out [format "%-34s %7.3f%%  (A0 %.3f%%, under %.0f%%)" "hold buffer area" \
     [expr {100.0 * ($a0_hold_area + $eco_hold_area) / $a0_area}] [expr {100.0 * $a0_hold_area / $a0_area}] [expr {100.0 * $hold_budget}]]
 puts $out [format "%-34s %8d" "rounds of the fix loop"            $round]
@@ -794,7 +839,7 @@ if {$share > $change_budget} { fail [format "%.3f%% of A0's cells changed" [expr
 extract b0
 set final [survey $slew_limit 0]
 set out [open $reports/final_timing.rpt w]
-puts $out "B0 timing of the routed layout at $slew_limit ps and 10 ps of hold uncertainty"
+puts $out "B0 timing of the routed layout at $slew_limit ps and $hold_uncertainty ps of hold uncertainty"
 puts $out ""
 puts $out [format "%-10s %10s %10s %12s %12s" scene setup_ps hold_ps hold_ends slow_pins]
 set misses {}
