@@ -58,8 +58,11 @@ clock tree, ports, pins, pin order and outline.
 At most 4% of A0's instances may be added, resized or moved. The share is
 ``(cells_added + cells_resized + cells_moved) / placed_cells``, with the
 figures of the sign-off's frozen check and the placed-cell count of A0's
-own sign-off run, which counts the same instances. Fill and decap that the
-stage takes out to make room and puts back count as changes. Hold buffers
+own sign-off run, which counts the same instances. The stage's own share
+counts as the sign-off's count did on run 8 (414 added, 70 resized, 18
+moved): new fill and fill renamed to another size are left out, and a
+moved fill cell counts. Its report gives the share with all fill counted
+too (2.08% on run 8). Hold buffers
 are the cells that a hold repair adds, recognized by their names (A0's
 ``hold*``, B0's ``eco_hold*``), and those of A0 and B0 together must stay
 under 8% of the cell area (macros, taps and fill excluded). Setup slack
@@ -106,16 +109,21 @@ at 2 ps of margin, with the changed nets estimated from placement.
    short path that the long path does not share, or on the endpoint only
    where the endpoint's setup slack allows it. An endpoint that neither
    can fix is listed, and the stage stops rather than trade setup away.
-4. Setup: a path that the fixes push under zero is repaired by sizing
-   alone (no buffering, cloning, pin swapping or buffer removal). The stage
-   fails if any setup slack stays negative.
+4. Setup: a path that the fixes push under zero is repaired by sizing,
+   threshold voltage included (SLVT stays barred), and then by buffers (no
+   cloning, pin swapping or buffer removal). Sizing alone left a 6.6 ps
+   miss in trial run 12. The stage fails if any setup slack stays
+   negative.
 
 The four steps run in a bounded loop of at most three rounds. After each
 round both modes are timed at every corner, and the loop ends when one
 whole check is clean.
 
-Every unchanged A0 cell is locked while a detailed placement puts the new
-and resized cells on legal sites, and moves above 10 um are refused. Fill
+Each cell that a repair adds first takes the nearest stretch of fill wide
+enough for it, since the repair leaves it on top of the fill. Every
+unchanged A0 cell is locked while a detailed placement puts the new,
+resized and repair-moved cells on legal sites, and moves above 10 um are
+refused. Fill
 and decap come out only where a new or resized cell needs their sites,
 and the gaps are filled again afterwards. The touched nets are those on a
 new, resized or moved cell and those whose wires cross a new cell. They

@@ -145,3 +145,13 @@ taps, fill and macros. Each run has its record in this folder.
      - 0
      - --
      - --
+   * - 12 (B0 trial)
+     - ``b02c0d0`` and the stage's repairs
+     - B0 stage at 20 ps hold and 82 ps setup uncertainty, reroute
+     - +7.7
+     - 0
+     - +2.1 (20 ps)
+     - --
+     - 0
+     - 824 cells added
+     - --
