@@ -62,7 +62,7 @@ Router check                     clean
 ================================ ==========================
 
 The trial still fails: after the hold repair, the timer warns that two
-nets have no parasitics (STA-3366), and the stage's log check refuses any
+nets have no parasitics, and the stage's log check refuses any
 timer warning. In every round the timer lists 38 drivers without
 parasitics: 36 ports and tie cells, and the outputs of two slew buffers
 (``eco_slew20274`` and A0's ``load_slew18895``), whose nets are likely the
