@@ -108,7 +108,11 @@ The views of each revision are built from its final layout by ``make
 handoff`` into ``build/handoff/a0/`` and ``build/handoff/b0/`` and are never
 committed (``make handoff-a0`` builds A0 alone). Each corner's timing model
 and parasitics are written in a router session of their own, so that no view
-carries another corner's delays. The files are listed below.
+carries another corner's delays. Release 1.0 is A0 as signed off in run 9
+(commit ``ded82c8``) and B0 as signed off in run 10 (commit ``44e2b68``);
+both final layouts equal those of runs 7 and 8 byte for byte, and later
+commits rebuild them unchanged, so ``make handoff`` gives the released
+views. The files are listed below.
 
 =================== ====================================================
 View                File
@@ -179,7 +183,8 @@ crossings comes on top and is not part of the block's figure.
 Both clocks enter on the west edge and are balanced inside the block. The
 chip must deliver each clock to its pin with the insertion delays below
 taken into account, because the port budgets count from the mean arrival at
-the block's registers. The routed means are the sign-off's on run 7. The
+the block's registers. The routed means are the sign-off's on run 7 (run 9
+is the same layout). The
 range of arrivals and the port registers' spread come from ``make
 port-skew`` on the same tree before routing.
 
