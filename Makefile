@@ -64,7 +64,11 @@ SITE         := asap7sc7p5t
 TAP_CELL     := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
 
-export TOP THREADS PLATFORM_DIR CLOCK_FLAVOR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
+# Width and spacing of the clock trunk's rule in um; empty for twice the least
+TRUNK_WIDTH   ?=
+TRUNK_SPACING ?=
+
+export TOP THREADS PLATFORM_DIR CLOCK_FLAVOR TRUNK_WIDTH TRUNK_SPACING CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
 
 # ================================================================
 # Stages
@@ -148,7 +152,7 @@ place: $(PLACE_DB)
 # ---------------- clock tree and timing repair
 $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DB)
 	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl flow/report_paths.tcl flow/libraries.tcl \
-	    flow/check_macros.tcl flow/check_constraints.tcl tools/tools.mk -- $(FAST_CELL_LIBS)
+	    flow/check_macros.tcl flow/check_constraints.tcl tools/tools.mk -- $(FAST_CELL_LIBS) $(TRUNK_WIDTH) $(TRUNK_SPACING)
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	@mkdir -p $(CTS_DIR)/reports $(LOG_DIR)

@@ -120,7 +120,14 @@ foreach node $level {
     lappend tap_nets [clock_buffer clock_tap_[llength $tap_nets] $x $trunk_y $net]
 }
 set trunk_nets [lrange $trunk_nets 0 end-$tap_count]
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The rule doubles width and spacing. M6 and M7 have no width of 0.064 um
+# in their table, so the router draws that rule at least width as taper.
+# TRUNK_WIDTH names a width of the table instead (um, with TRUNK_SPACING).
+if {[info exists ::env(TRUNK_WIDTH)] && $::env(TRUNK_WIDTH) ne ""} {
+    create_ndr -name clock_trunk -width "M6:M7 $::env(TRUNK_WIDTH)" -spacing "M6:M7 $::env(TRUNK_SPACING)"
+} else {
+    create_ndr -name clock_trunk -width *2 -spacing *2
+}
 foreach net $trunk_nets {
     set_net_routing -layers $trunk_layers [get_nets [$net getName]]
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -219,7 +226,7 @@ set repair_slew 105
 estimate_parasitics -placement
 # Scan enable freed for its buffer tree, as at placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin [expr {100.0 * (1.0 - $repair_slew / 150.0)}]
+repair_design -slew_margin [expr {100.0 * (1.0 - $repair_slew / double($::max_data_transition))}]
 set_case_analysis 0 [get_ports scan_en]
 
 set ring_net [[$block findBTerm ring_clk] getNet]
@@ -395,13 +402,13 @@ report_clock_skew -digits 1 >> $reports/cts_latency_before_repair.rpt
 # ================================================================
 # Repair
 # ================================================================
-# The SDC states 150 ps. Repair aims at 105 ps, under the 110 ps of the
-# next revision, and hold keeps 5 ps more than the SDC asks at the fast
-# corner, so that the revision's 10 ps of hold uncertainty costs little.
+# Repair aims at 105 ps of transition, as at placement, and hold keeps
+# 5 ps more than the SDC asks at the fast corner, so that B0's 10 ps of
+# hold uncertainty costs little.
 set hold_margin 5
 # Scan enable freed for its buffer tree, as at placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin [expr {100.0 * (1.0 - $repair_slew / 150.0)}]
+repair_design -slew_margin [expr {100.0 * (1.0 - $repair_slew / double($::max_data_transition))}]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -173,10 +173,11 @@ source flow/scan_stitch.tcl
 # ================================================================
 # Repair and legal placement
 # ================================================================
-# The SDC states 150 ps. Repair aims at 105 ps, under the 110 ps of the
-# next revision, so that its ECO has little to mend.
+# Repair aims at 105 ps, under the 110 ps of B0 and the fast grade, so
+# that B0's ECO has little to mend. The margin is counted from the SDC's
+# own limit, max_data_transition (150 ps in A0).
 set repair_slew 105
-set slew_margin [expr {100.0 * (1.0 - $repair_slew / 150.0)}]
+set slew_margin [expr {100.0 * (1.0 - $repair_slew / double($::max_data_transition))}]
 
 estimate_parasitics -placement
 # Repair skips nets under case analysis, and the scan enable reaches every

@@ -37,7 +37,7 @@ set hold_margin 5
 global_route -start_incremental
 # Scan enable freed for its buffer tree, as at placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin [expr {100.0 * (1.0 - $repair_slew / 150.0)}]
+repair_design -slew_margin [expr {100.0 * (1.0 - $repair_slew / double($::max_data_transition))}]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
