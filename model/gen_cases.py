@@ -485,9 +485,9 @@ def pack_words(words):
 # Runs
 # ================================================================
 
-def case_workload():
-    case = Case("workload", 101, "sustained clear and one-plane tiles, then raw tiles")
-    case.param("latency", 480)
+def case_workload(latency=480, grade=""):
+    case = Case("workload", 101, f"sustained clear and one-plane tiles, then raw tiles{grade}")
+    case.param("latency", latency)
     planes = case.surface(64, 72, mix(clear=1, plane1=1), planes=plane_realistic)
     raws = case.surface(32, 32, mix(raw=1), raws=raw_unit)
     case.group("plane", case.command(planes, clear=hzb.ONE))
@@ -594,10 +594,10 @@ def case_edges():
     return case
 
 
-def case_conflict():
-    case = Case("conflict", 105, "more than 256 metadata lines, every way replaced")
+def case_conflict(latency=480, grade=""):
+    case = Case("conflict", 105, f"more than 256 metadata lines, every way replaced{grade}")
     case.param("latency_min", 10)
-    case.param("latency_max", 480)
+    case.param("latency_max", latency)
 
     # metadata starts in the middle of the sets, and the second command's
     # metadata lies 1 MB higher on the same sets with other tags
@@ -741,18 +741,30 @@ RUNS = (
     case_counters,
 )
 
+# The fast grade's worst-case read latency is the same 426.7 ns, which is
+# 534 cycles of 0.8 ns. Its bench takes these two from the subfolder.
+FAST_LATENCY = 534
+FAST_NOTE = f", at the fast grade's {FAST_LATENCY}-cycle read latency"
+FAST_RUNS = (
+    lambda: case_workload(FAST_LATENCY, FAST_NOTE),
+    lambda: case_conflict(FAST_LATENCY, FAST_NOTE),
+)
+GRADES = {"": RUNS, "fast": FAST_RUNS}
+
 
 # ================================================================
 # Entry point
 # ================================================================
 
 def generate(folder):
-    folder.mkdir(parents=True, exist_ok=True)
     names = []
-    for build in RUNS:
-        case = build()
-        (folder / f"{case.name}.txt").write_text(case.render())
-        names.append(f"{case.name}.txt")
+    for grade, runs in GRADES.items():
+        (folder / grade).mkdir(parents=True, exist_ok=True)
+        for build in runs:
+            case = build()
+            name = str(Path(grade) / f"{case.name}.txt")
+            (folder / name).write_text(case.render())
+            names.append(name)
     return names
 
 
@@ -760,9 +772,11 @@ def check(folder):
     with tempfile.TemporaryDirectory() as scratch:
         names = generate(Path(scratch))
         stale = []
-        for path in sorted(folder.glob("*.txt")):
-            if path.name not in names and path.read_text().startswith(HEADER):
-                stale.append(path.name)
+        for grade in GRADES:
+            for path in sorted((folder / grade).glob("*.txt")):
+                name = str(path.relative_to(folder))
+                if name not in names and path.read_text().startswith(HEADER):
+                    stale.append(name)
         missing = [n for n in names if not (folder / n).exists()]
         differ = [n for n in names if n not in missing
                   and not filecmp.cmp(Path(scratch) / n, folder / n, shallow=False)]
