@@ -711,9 +711,11 @@ def case_reset_ring():
     return case
 
 
-def case_reset_both():
-    case = Case("reset_both", 111, "both resets together in mid-traffic")
+def case_reset_both(ring_seed=None, grade=""):
+    case = Case("reset_both", 111, f"both resets together in mid-traffic{grade}")
     case.register_groups = True
+    if ring_seed is not None:
+        case.param("seed", ring_seed)
     first = case.surface(8, 8, MIXED)
     case.group("first", case.command(first, clear=hzb.ONE, note="8x8 tiles, after power-up"))
     pre = case.surface(32, 32, SPARSE)
@@ -748,6 +750,7 @@ FAST_NOTE = f", at the fast grade's {FAST_LATENCY}-cycle read latency"
 FAST_RUNS = (
     lambda: case_workload(FAST_LATENCY, FAST_NOTE),
     lambda: case_conflict(FAST_LATENCY, FAST_NOTE),
+    lambda: case_reset_both(111, ", ring traffic seeded by the case"),
 )
 GRADES = {"": RUNS, "fast": FAST_RUNS}
 
