@@ -291,6 +291,7 @@ FORCE:
 include checks/checks.mk
 include flow/handoff.mk
 include eco/b0.mk
+include fast/fast.mk
 
 # ================================================================
 # Model, bench and CI
@@ -305,8 +306,9 @@ model-test:
 	python3 model/gen_cases.py --check
 
 # Locked limits, design, bench, coverage and mutants by the sign-off command
+CI_OUT ?= build/signoff-ci
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT) \
 	    -j $(SIGNOFF_JOBS) -D design=$(DESIGN_JSON) -D run=$(RUN)
 
 ci: model-test ci-bench ci-flow
