@@ -249,3 +249,91 @@ that plan. The table below lists its findings, each fixed in the plan.
      - The generator fails on any uncertainty without ``-setup`` or
        ``-hold``, and the scan shift and four-state simulations run on B0.
      - generator's bad-input test; scan-shift and four-state on B0
+
+4 Fast grade
+============
+
+Section 10 of the specification (the fast grade) was reviewed before the
+grade's layout was built, by a reading that had only the requirements, the
+specification and both sets of limits. Findings F1 to F6 are that
+reading's. F7 and F8 were found by the grade's first bench run and first
+synthesis. The table below lists them with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - An L2 slice built for A0 accepts 512 reads on ID 0. At 534 cycles
+       that sustains at most 512 / 570 = 898 tiles per kcycle, below 980,
+       and the bench's L2 model has no cap on outstanding reads, so no run
+       shows it.
+     - serious
+     - The integration notes (section 3.2) require an L2 port that accepts
+       640 reads on ID 0 for the fast grade. The bench is locked, so its
+       L2 model cannot be given a cap.
+     - ``+test=workload`` at 534 cycles with the 640-entry queue; the cap
+       itself is not tested
+   * - F2
+     - The tag-to-bank budget of section 7 assumes 95 um of wire, but the
+       far banks lie about 210 um from the tags, and the tags' and banks'
+       taps differ, so OCV on the clock adds about 23 ps.
+     - moderate
+     - The path's own figure is its routed slack at SS with OCV and the
+       macros' derate, reported at each stage and timed by the sign-off.
+     - ``place_tag_to_line.rpt`` of each run; sign-off slack
+   * - F3
+     - Trial run 13 timed A0's RTL, not the grade's, and its final figure
+       is the layout tool's estimate.
+     - moderate
+     - The grade's RTL is built through routing and signed off with
+       extracted parasitics and OCV at every corner.
+     - sign-off slack of the grade
+   * - F4
+     - ``ring_rst_n`` reaches the ring's reset synchronizer under a bound
+       of one core period, not a ring period.
+     - minor
+     - None. A0's exception bounds both resets to one core period at every
+       clear pin, which is the tighter choice, and the grade keeps it.
+     - sign-off slack and exceptions
+   * - F5
+     - Section 10.4 gave a mean arrival of 343 ps against section 8.4's
+       315 ps and 340 ps budget.
+     - minor
+     - Section 10.4 names the routed mean of run 9 and the tree stage's
+       figure separately.
+     - plan, section 10.4
+   * - F6
+     - Section 3.3 gave 3.6 ns for three core clock edges.
+     - minor
+     - Corrected to 2.7 ns (A0) and 2.4 ns (fast grade). The 16 ns minimum
+       still governs.
+     - plan, section 3.3
+   * - F7
+     - The bench's ``reset_both`` run with the shared case fails at 0.8 ns:
+       the core reset falls at 519.100 ns, between a ring read's response
+       at 517.337 ns and the bench's judgement of it at 521.337 ns, and
+       clears the bench's record of written values, so the correct
+       SCRATCH value is judged unknown. A0's RTL fails the same way at
+       0.8 ns.
+     - moderate
+     - The bench is locked. The grade's own case seeds the ring traffic
+       (seed 111, the case's own number), which keeps the reset clear of
+       that window from every start state. The shared case's run stays as
+       a listed miss.
+     - ``+test=reset_both`` with the grade's case; ``make fast-reset-race``
+       (fails, listed in ``signoff/pending``)
+   * - F8
+     - A 640-entry queue read at a 10-bit pointer can, as far as synthesis
+       sees, pass the end of the array, where simulation gives X and a
+       netlist any value.
+     - moderate
+     - The queue is stored as a 512-entry and a 128-entry part, each
+       indexed by its own whole pointer bits.
+     - grade's synthesis log; equivalence of the grade's netlists with
+       its RTL

@@ -259,9 +259,9 @@ Reset            Longest requirement                                   Minimum
                  edge to reset, with one edge of margin, 4 x 4 ns
 ================ ===================================================== ==========
 
-The core's own pipelines need three ``core_clk`` edges (3.6 ns), because all
-flip-flops reset in one edge. In ``shift`` the lengths are 40 ns (four
-edges at 10 ns).
+The core's own pipelines need three ``core_clk`` edges (2.7 ns, and 2.4 ns
+in the fast grade), because all flip-flops reset in one edge. In ``shift``
+the lengths are 40 ns (four edges at 10 ns).
 
 4 Descriptor checks
 ===================
@@ -553,3 +553,123 @@ in flip-flops: the write combiner holds seven 520-bit lines (4,400
 registers), the fetch unit the 512-entry tile queue and its output queue
 (4,065), the AXI4 port its pin registers and skid buffers (2,894), the
 reducer 2,503 and the evaluator 1,886.
+
+10 Fast grade
+=============
+
+The fast grade ``ymir_hzb_fast`` is the same block for partitions with
+20 Gb/s GDDR6. Its 64-byte read port must carry 32 pins x 20 Gb/s, which is
+80 GB/s or one read beat each 0.8 ns, so ``core_clk`` runs at 1.25 GHz.
+Ports, modes, macros, outline, power grid and pin order are A0's, so the
+grade drops into the same partition. Its RTL is A0's with one patch, and A0
+and B0 keep building from their frozen RTL and scripts.
+
+10.1 Targets
+------------
+
+The table below sets the grade's targets against A0's. The hold
+uncertainty and the transition limit are B0's, because they come from the
+correlation of first silicon. The port budgets keep their absolute values,
+so the time left inside the block shrinks with the period.
+
+================================= ================ ================
+Target                            A0               Fast grade
+================================= ================ ================
+``core_clk`` period               888.8 ps         800.0 ps
+Setup and hold uncertainty        27 ps and 5 ps   27 ps and 10 ps
+Data-net transition               150 ps           110 ps
+AXI4 input time inside the block  528.8 ps         440.0 ps
+ROP link input time inside        488.8 ps         400.0 ps
+Worst-case L2 read latency        480 cycles       534 cycles
+Throughput, plane and raw         980 and 245 tiles per kcycle, both
+Macro power for IR drop           4.0, 2.5, 0.8 mW 4.45, 2.78, 0.89 mW
+================================= ================ ================
+
+The ring clock (250 MHz), scan shift (100 MHz), SLVT share, routing
+layers, IR-drop limit, outline (507.6 x 86.4 um) and the hit latency of at
+most six cycles are unchanged. The tag read, compare and way select still
+reach the line banks' address pins in the cycle after the tag read.
+
+10.2 Read latency and the tile queue
+------------------------------------
+
+The worst-case read latency is a time, 426.7 ns (480 cycles of 0.8888 ns),
+so at 0.8 ns it is 533.4 cycles, rounded up to 534. A tile holds its tile
+queue entry from classification until it leaves the head, which is the
+read latency plus the lookup, request and result pipeline. A0's workload
+run gives that overhead: 512 entries sustain 993 tiles per kcycle at 480
+cycles, so a tile holds its entry for 512 / 0.993 = 516 cycles, 36 more
+than the latency. At 534 cycles the 512 entries would sustain at most
+512 / 570, about 898 tiles per kcycle, which misses the 980 of the limit.
+
+The queue needs at least 0.98 x (534 + 36) = 559 entries. The grade takes
+640, a whole number of the queue's eight-entry rows, which leaves 70 cycles
+for variation of the latency and of the pipeline. Each queue entry carries
+at most one depth read, so ID 0 has at most 640 reads outstanding, and the
+walker's tile credits follow the depth. The integration notes give the L2
+slice the new count.
+
+The other counts of outstanding requests need no change. Metadata is
+prefetched eight lines ahead, and a line holds 128 tile states, so the
+prefetch runs 1,024 issue cycles ahead of the walker, well beyond 534.
+ID 1 carries at most eight fills, one for each prefetched line, whatever
+the latency. The write credits (32 writes) count B responses, which the
+L2 slice returns without the GDDR6 latency.
+
+640 is no power of two, so both queue pointers wrap at the last entry, and
+the queue is stored as a 512-entry part and a 128-entry part, which no
+pointer value can read past.
+
+10.3 Timing at 0.8 ns
+---------------------
+
+The unchanged A0 RTL was placed on A0's floorplan with the grade's
+constraints (trial run 13). Before the clock tree the worst slack was
+-50.8 ps with 23 failing endpoints. The table below lists them by start
+and end point.
+
+================================================= ========== =========
+Path                                              Endpoints  Worst ps
+================================================= ========== =========
+``axi_wready`` to the W output registers' enable  17         -50.8
+Write combiner's valid to its write data          3          -22.4
+Tag macro output to line bank address pins        2          -19.8
+``ring_rst_n`` to the ring side's synchronizer    1          -2.4
+================================================= ========== =========
+
+The W channel's ready input enables 576 output registers that stand along
+the whole south edge above their pins. Repair at the clock tree stage
+buffers that net and sizes the other paths, and the trial finished with
++28.8 ps of setup and +7.1 ps of hold slack at the layout tool's own
+estimate, with no routing overflow. No logic change is therefore needed
+for timing, and the tag path keeps its single cycle. The evaluator's
+chained additions, which the architecture names as the deepest logic, are
+at +49 ps before the clock tree.
+
+The grade's own RTL (run 14) gave +14.4 ps of setup at SS and +5.9 ps of
+hold at FF in the sign-off's timing of its routed layout, with extracted
+parasitics and OCV. Its worst setup path is the ROP link's
+``rop_done_ready`` input into the command unit's completion state, whose
+hold buffers (the input's minimum delay is 0) take part of the 400 ps
+that the budget leaves inside the block.
+
+10.4 Build
+----------
+
+The grade's patch (``fast/rtl.patch``) sets the tile queue depth and its
+pointers, and make applies it to a copy of A0's RTL. Its constraints are
+generated from A0's, with B0's hold uncertainty and transition and the
+grade's period, and nothing else changes. The flow's scripts are A0's,
+which count their transition margin from each SDC's own limit.
+
+The clock tree is A0's design. Its trunk and leaf trees were sized at SS
+with no dependence on the period, and the port budgets count from the mean
+arrival at the registers, so the grade sets no budget of its own on the
+insertion delay. The port registers stay within 13 ps of the mean at both
+corners (30 ps allowed) and every clock pin's slew within 57 ps at SS. A0's
+routed mean is 343.2 ps at SS (run 9), over the derived 340 ps of section
+8.4, because the router draws the trunk's double-width rule at the least
+width. The grade was tried with the rule at 0.16 um, a width that M6 and M7
+allow (run 15). Setup slack fell from +14.4 to +12.7 ps, and the repair
+left ``core_rst_n`` without its input buffer, which the sign-off's
+electrical check refuses, so the grade keeps A0's rule.
