@@ -92,6 +92,8 @@ signoff: signoff-fast
 # global placement with the early sign-off
 ci-fast: fast-ci-bench fast-ci-flow
 
+ci: ci-fast
+
 # ================================================================
 # Listed miss: the released bench's reset_both case at 0.8 ns
 # ================================================================
