@@ -120,6 +120,17 @@ def rewrite(path):
     return "\n".join([header] + out) + "\n"
 
 
+def write_all(out, texts, program):
+    """Each text to OUT/NAME, through a temporary file."""
+    os.makedirs(out, exist_ok=True)
+    for name, text in texts.items():
+        target = os.path.join(out, name)
+        with open(target + ".tmp", "w") as handle:
+            handle.write(text)
+        os.replace(target + ".tmp", target)
+        print("%s: wrote %s" % (program, target))
+
+
 def main():
     parser = argparse.ArgumentParser(description="B0 constraint files written from A0's")
     parser.add_argument("--out", required=True)
@@ -135,13 +146,7 @@ def main():
     if len(texts) != len(args.sdc):
         sys.exit("b0_constraints.py: two A0 files of the same name")
 
-    os.makedirs(args.out, exist_ok=True)
-    for name, text in texts.items():
-        target = os.path.join(args.out, name)
-        with open(target + ".tmp", "w") as handle:
-            handle.write(text)
-        os.replace(target + ".tmp", target)
-        print("b0_constraints.py: wrote %s" % target)
+    write_all(args.out, texts, "b0_constraints.py")
 
 
 if __name__ == "__main__":

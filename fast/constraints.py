@@ -18,7 +18,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco"))
 
-from b0_constraints import Refused, rewrite, variable_site  # noqa: E402
+from b0_constraints import Refused, rewrite, variable_site, write_all  # noqa: E402
 
 PERIOD_A0, PERIOD_FAST = "888.8", "800.0"
 
@@ -53,13 +53,7 @@ def main():
     if periods != 1:
         sys.exit("constraints.py: the core period is set in %d files (exactly one expected)" % periods)
 
-    os.makedirs(args.out, exist_ok=True)
-    for name, text in texts.items():
-        target = os.path.join(args.out, name)
-        with open(target + ".tmp", "w") as handle:
-            handle.write(text)
-        os.replace(target + ".tmp", target)
-        print("constraints.py: wrote %s" % target)
+    write_all(args.out, texts, "constraints.py")
 
 
 if __name__ == "__main__":
