@@ -80,7 +80,7 @@ pin-order: pin-order-fast
 # equivalence chain from the RTL to the final netlist, pin orders and
 # generated files
 fast-own-checks: fast-final fast-check-floorplan fast-port-skew fast-scan-shift fast-four-state \
-                 fast-equiv fast-equiv-final pin-order-fast fast-generated
+                 fast-equiv fast-equiv-final pin-order-fast fast-generated fast-constraints-bad
 
 signoff-fast: fast-own-checks
 	signoff run $(FAST_CONFIG) --out build/signoff/$(TOP)_fast -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
