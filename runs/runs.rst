@@ -155,3 +155,33 @@ taps, fill and macros. Each run has its record in this folder.
      - 0
      - 824 cells added
      - --
+   * - 13 (fast trial)
+     - ``7b50940``, A0's RTL at 0.8 ns
+     - detailed route, fill
+     - +28.8
+     - 0
+     - +7.1 (10 ps)
+     - --
+     - 0
+     - 87,116 with taps
+     - --
+   * - 14 (fast)
+     - ``d5922aa``
+     - detailed route, fill, sign-off clocks, slack, electrical
+     - +11.2
+     - 0
+     - +7.5 (10 ps)
+     - 0
+     - 0
+     - 89,094 with taps
+     - 48.1%
+   * - 15 (fast trial)
+     - ``d5922aa`` and a 0.16 um trunk rule
+     - detailed route, fill, sign-off clocks, slack, electrical
+     - +16.2
+     - 0
+     - +6.6 (10 ps)
+     - 0
+     - 0
+     - --
+     - --
