@@ -62,20 +62,24 @@ beats of each read burst itself.
 ------------------------------------
 
 The L2 slice must accept the outstanding counts below and return read data
-in order within each ID.
+in order within each ID. The fast grade keeps up to 640 depth reads
+outstanding on ID 0, so a partition that takes the fast grade needs an L2
+slice port that accepts 640.
 
-===================== ====== ========================= ===================
-Traffic               ID     Outstanding at most       Burst
-===================== ====== ========================= ===================
-Depth sectors         0      512 reads (with raw)      32 bytes, 1 beat
-Raw depth tiles       0      512 reads (with sectors)  64 bytes, 4 beats
-Metadata fills        1      8 reads                   64 bytes, 1 beat
-Pyramid lines         0      32 writes                 64 bytes, 1 beat
-===================== ====== ========================= ===================
+===================== ====== =============================== ===================
+Traffic               ID     Outstanding at most             Burst
+===================== ====== =============================== ===================
+Depth sectors         0      512 reads, fast grade 640       32 bytes, 1 beat
+                             (sectors and raw together)
+Raw depth tiles       0      as above                        64 bytes, 4 beats
+Metadata fills        1      8 reads                         64 bytes, 1 beat
+Pyramid lines         0      32 writes                       64 bytes, 1 beat
+===================== ====== =============================== ===================
 
-The block sustains one clear or plane tile a cycle up to a read latency of
-480 core cycles, the specification's worst case for an L2 miss to GDDR6.
-Longer latencies are handled correctly at a lower rate.
+A0 and B0 sustain one clear or plane tile a cycle up to a read latency of
+480 core cycles, the specification's worst case for an L2 miss to GDDR6
+(426.7 ns). The fast grade does so up to 534 cycles of 0.8 ns, the same
+time. Longer latencies are handled correctly at a lower rate.
 
 4 Register ring
 ===============
@@ -197,7 +201,18 @@ ring_clk    SS      218 ps         233 to 268 ps -0.6 to +0.5 ps
 ring_clk    FF      159 ps         171 to 198 ps -1.0 to +1.0 ps
 =========== ======= ============== ============= ==========================
 
-B0 keeps A0's tree, so both revisions have the same insertion delays.
+B0 keeps A0's tree, so both revisions have the same insertion delays. The
+fast grade has a tree of the same design on its own placement. Its
+figures, from run 14 in the same way, are given in the table below.
+
+=========== ======= ============== ============= ==========================
+Clock       Corner  Mean (routed)  Tree stage    Port registers off mean
+=========== ======= ============== ============= ==========================
+core_clk    SS      337 ps         288 to 381 ps -10.3 to +12.9 ps
+core_clk    FF      234 ps         191 to 250 ps -4.9 to +9.9 ps
+ring_clk    SS      234 ps         252 to 289 ps -0.4 to +1.0 ps
+ring_clk    FF      167 ps         183 to 212 ps -0.3 to +2.2 ps
+=========== ======= ============== ============= ==========================
 
 9 Port budgets
 ==============
@@ -229,3 +244,26 @@ uncertainty of 10 ps (A0: 5 ps) and a maximum transition of 110 ps (A0:
 buffers and gates (B0 stepping plan). The chip may take either revision's
 views without a change to its floorplan, power grid or clocks, and each
 revision's timing models and parasitics come from its own layout.
+
+11 Fast grade
+=============
+
+The fast grade ``ymir_hzb_fast`` runs ``core_clk`` at 1.25 GHz (0.800 ns)
+for partitions with 20 Gb/s GDDR6. It has A0's ports, pin orders,
+outline, power grid, feed points and clock tree design, so it takes A0's
+place in the partition without a change to the floorplan, the M8 straps or
+the ring. The differences that the chip must take into account are listed
+below.
+
+=========================== ===============================================
+Item                        Fast grade
+=========================== ===============================================
+Core clock                  0.800 ns, 27 ps setup and 10 ps hold uncertainty
+ID 0 reads outstanding      up to 640 (section 3.2)
+Full rate up to             534 core cycles of read latency (426.7 ns)
+Port budgets                as A0 in absolute time (section 9)
+Views                       ``make handoff-fast`` into ``build/handoff/fast/``
+=========================== ===============================================
+
+Its views are the same set as A0's (section 6), written from its own
+layout and its generated constraints (``constraints/fast/``).

@@ -139,3 +139,36 @@ With these tests a rerun of the same draw catches 28 of 30 mutants, one set
 aside, and 20 of 20 in control logic, so only the two equivalent mutants
 survive. The ``counters`` run takes about 5 s of the bench's 8.3 s of
 simulation, and it alone sets the largest cycle count of a run (277,153).
+
+3 Fast grade
+============
+
+The fast grade is verified by the same bench, which is locked from this
+grade on, on the grade's RTL (A0's with ``fast/rtl.patch``) at a period of
+0.8 ns. Three runs take the grade's own cases from ``tests/cases/fast/``,
+and the other nine take the shared ones. The table below lists the
+differences.
+
+================ ==============================================================
+Run              Grade's case
+================ ==============================================================
+``workload``     the same commands at 534 cycles of read latency (426.7 ns)
+``conflict``     the same commands with latencies up to 534 cycles
+``reset_both``   the same commands, with the ring traffic seeded by the case
+================ ==============================================================
+
+At 534 cycles the 640-entry queue gives 993 plane and 250 raw tiles per
+kcycle, the figures that A0 gives at 480 cycles with 512 entries. The
+``reset_both`` run with the shared case fails at 0.8 ns through a race of
+the bench itself (design review, F7). It stays a listed miss (``make
+fast-reset-race``), and the grade's case seeds the ring traffic with the
+case's own number, which passed from 20 of 20 start states. With random
+starts, 20 seeds each of ``reset_core``, ``reset_ring`` and ``ring`` on
+the grade's RTL passed.
+
+The default draw of mutants on the grade's RTL catches 26 of 30 and 19 of
+20 in control logic, each with one more proved equivalent. Its five
+survivors are five of the six survivors of A0's default draw above, in
+modules that the patch leaves as they are, and the reasons given there
+hold at 0.8 ns: none depends on the period or the queue depth. The grade
+reaches 99.5% of lines and 99.2% of branches.
