@@ -2,12 +2,14 @@
 # ----------------------------------------------------------------
 # check_b0.py  Hold-buffer share and frozen registers of B0
 # ----------------------------------------------------------------
-"""Usage: check_b0.py --a0 A0.def --b0 B0.def --lef LEF... --lib LIB...
+"""Usage: check_b0.py [--a0 A0.def] --b0 B0.def --lef LEF... --lib LIB...
 
 Fails if the hold buffers of A0 and B0 together (hold*, eco_hold*) reach
 8% of the cell area without macros, taps, fill and decap, or if any
 flip-flop, latch or macro of A0 is missing, resized, moved or turned in
-B0, or B0 has one that A0 lacks. Anything it cannot read is a failure.
+B0, or B0 has one that A0 lacks. Without --a0 it checks the hold-buffer
+share of the one layout alone (the fast grade). Anything it cannot read
+is a failure.
 """
 
 import argparse
@@ -85,7 +87,7 @@ def components(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold-buffer share and frozen registers of B0")
-    parser.add_argument("--a0", required=True)
+    parser.add_argument("--a0")
     parser.add_argument("--b0", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
@@ -94,9 +96,9 @@ def main():
     try:
         masters = lef_masters(args.lef)
         sequential = sequential_cells(args.lib)
-        a0 = components(args.a0)
+        a0 = components(args.a0) if args.a0 else None
         b0 = components(args.b0)
-        for design, cells in (("A0", a0), ("B0", b0)):
+        for design, cells in (("A0", a0 or {}), ("B0", b0)):
             unknown = sorted({master for master, _ in cells.values() if master not in masters})
             if unknown:
                 raise Unreadable("%s uses masters that no LEF has: %s" % (design, " ".join(unknown[:5])))
@@ -119,15 +121,19 @@ def main():
     if area <= 0:
         sys.exit("check_b0.py: no cell area in %s" % args.b0)
     share = hold_area / area
-    print("check_b0.py: hold buffers %d of A0 and %d of B0, %.1f of %.1f um2 (%.2f%%, under %.0f%%)"
-          % (holds["A0"], holds["B0"], hold_area, area, 100 * share, 100 * HOLD_SHARE))
+    if a0 is None:
+        print("check_b0.py: hold buffers %d, %.1f of %.1f um2 (%.2f%%, under %.0f%%)"
+              % (holds["A0"] + holds["B0"], hold_area, area, 100 * share, 100 * HOLD_SHARE))
+    else:
+        print("check_b0.py: hold buffers %d of A0 and %d of B0, %.1f of %.1f um2 (%.2f%%, under %.0f%%)"
+              % (holds["A0"], holds["B0"], hold_area, area, 100 * share, 100 * HOLD_SHARE))
     if share >= HOLD_SHARE:
         faults.append("hold buffers take %.2f%% of the cell area, not under %.0f%%" % (100 * share, 100 * HOLD_SHARE))
 
     # Registers, latches and macros unmoved and unresized
     frozen = lambda master: master in sequential or masters[master][1] == "BLOCK"
     checked = 0
-    for name, (master, place) in sorted(a0.items()):
+    for name, (master, place) in sorted((a0 or {}).items()):
         if not frozen(master):
             continue
         checked += 1
@@ -140,12 +146,13 @@ def main():
         if new_place != place:
             faults.append("%s is moved: %s in A0, %s in B0" % (name, " ".join(place or ["unplaced"]),
                                                                " ".join(new_place or ["unplaced"])))
-    for name, (master, _) in sorted(b0.items()):
-        if frozen(master) and name not in a0:
-            faults.append("%s (%s) is new in B0" % (name, master))
-    if checked == 0:
-        sys.exit("check_b0.py: A0 has no registers or macros")
-    print("check_b0.py: %d registers, latches and macros compared with A0" % checked)
+    if a0 is not None:
+        for name, (master, _) in sorted(b0.items()):
+            if frozen(master) and name not in a0:
+                faults.append("%s (%s) is new in B0" % (name, master))
+        if checked == 0:
+            sys.exit("check_b0.py: A0 has no registers or macros")
+        print("check_b0.py: %d registers, latches and macros compared with A0" % checked)
 
     for fault in faults[:40]:
         print("check_b0.py: FAIL %s" % fault)

@@ -14,12 +14,14 @@ FAST_GENERATED := build/fast_generated
 # RTL: A0's files with the grade's patch, in a copy
 # ================================================================
 # A0's RTL stays frozen, so the grade's difference is a patch that must
-# apply without fuzz to the files as released
+# apply without fuzz to the files as released. An unchanged copy is left
+# in place, because a run in progress may be reading it.
 fast-rtl:
 	rm -rf $(FAST_RTL).tmp && mkdir -p $(FAST_RTL).tmp
 	cp rtl/*.sv $(FAST_RTL).tmp/
 	patch -p2 --fuzz=0 --no-backup-if-mismatch -s -d $(FAST_RTL).tmp < fast/rtl.patch
-	rm -rf $(FAST_RTL) && mv $(FAST_RTL).tmp $(FAST_RTL)
+	if diff -rq $(FAST_RTL).tmp $(FAST_RTL) > /dev/null 2>&1; then rm -rf $(FAST_RTL).tmp; \
+	else rm -rf $(FAST_RTL) && mv $(FAST_RTL).tmp $(FAST_RTL); fi
 
 # ================================================================
 # Generated constraints
@@ -74,13 +76,22 @@ handoff: handoff-fast
 pin-order: pin-order-fast
 
 # ================================================================
+# Hold-buffer share of the final layout
+# ================================================================
+.PHONY: fast-hold-share
+fast-hold-share: fast-final
+	@mkdir -p $(FAST_RUN)/checks
+	python3 eco/check_b0.py --b0 $(FAST_RUN)/final/$(TOP).def --lef $(CHECK_LEFS) --lib $(CELL_LIBS) \
+	    | tee $(FAST_RUN)/checks/hold_share.rpt
+
+# ================================================================
 # Sign-off
 # ================================================================
 # The grade's own checks: floorplan, clock tree, scan, four-state, the
-# equivalence chain from the RTL to the final netlist, pin orders and
-# generated files
+# equivalence chain from the RTL to the final netlist, pin orders,
+# generated files and the hold-buffer share
 fast-own-checks: fast-final fast-check-floorplan fast-port-skew fast-scan-shift fast-four-state \
-                 fast-equiv fast-equiv-final pin-order-fast fast-generated fast-constraints-bad
+                 fast-equiv fast-equiv-final pin-order-fast fast-generated fast-constraints-bad fast-hold-share
 
 signoff-fast: fast-own-checks
 	signoff run $(FAST_CONFIG) --out build/signoff/$(TOP)_fast -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
