@@ -280,24 +280,24 @@ exactly 2^32 bytes.
 
 The block holds the units below, one module a file.
 
-=================== ================== ==============================================================
-Unit                Module             Function
-=================== ================== ==============================================================
-``u_cmd``           ``hzb_cmd``        descriptor queue, checks, level offsets, slots, completion
-``u_walker``        ``hzb_walker``     walk order, issue credits, metadata prefetch
-``u_cache``         ``hzb_meta_cache`` tags, valid bits, line banks, fills, class
-``u_fetch``         ``hzb_fetch``      depth reads, tile queue, beat steering, common latency
-``u_eval0/1``       ``hzb_plane_eval`` plane bounds, one lane each
-``u_reducer``       ``hzb_reducer``    raw tile bounds
-``u_merge``         ``hzb_merge``      levels 1 to 3 in the block, levels 4 to 6 over the row store
-``u_wcomb``         ``hzb_wcomb``      one open line for each level, strobes, line writes
-``u_axi``           ``hzb_axi``        AXI4 pin registers, read arbitration, R routing, B tracking
-``u_ring``          ``hzb_ring``       ring node and ring side of the crossing
-``u_csr``           ``hzb_csr``        core side of the crossing, registers, counters
-wrappers            ``hzb_sram``,      macros, ICG cells and synchronizers
+=================== =================== ==============================================================
+Unit                Module              Function
+=================== =================== ==============================================================
+``u_cmd``           ``hzb_cmd``         descriptor queue, checks, level offsets, slots, completion
+``u_walker``        ``hzb_walker``      walk order, issue credits, metadata prefetch
+``u_cache``         ``hzb_meta_cache``  tags, valid bits, line banks, fills, class
+``u_fetch``         ``hzb_fetch``       depth reads, tile queue, beat steering, common latency
+``u_eval0/1``       ``hzb_plane_eval``  plane bounds, one lane each
+``u_reducer``       ``hzb_reducer``     raw tile bounds
+``u_merge``         ``hzb_merge``       levels 1 to 3 in the block, levels 4 to 6 over the row store
+``u_wcomb``         ``hzb_wcomb``       one open line for each level, strobes, line writes
+``u_axi``           ``hzb_axi``         AXI4 pin registers, read arbitration, R routing, B tracking
+``u_ring``          ``hzb_ring``        ring node and ring side of the crossing
+``u_csr``           ``hzb_csr``         core side of the crossing, registers, counters
+wrappers            ``hzb_sram``,       macros, ICG cells and synchronizers
                     ``hzb_clock_gate``,
                     ``hzb_sync``
-=================== ================== ==============================================================
+=================== =================== ==============================================================
 
 5.2 Lookup pipeline
 -------------------
@@ -581,7 +581,7 @@ Data-net transition               150 ps           110 ps
 AXI4 input time inside the block  528.8 ps         440.0 ps
 ROP link input time inside        488.8 ps         400.0 ps
 Worst-case L2 read latency        480 cycles       534 cycles
-Throughput, plane and raw         980 and 245 tiles per kcycle, both
+Tiles per kcycle, plane and raw   980 and 245      980 and 245
 Macro power for IR drop           4.0, 2.5, 0.8 mW 4.45, 2.78, 0.89 mW
 ================================= ================ ================
 
