@@ -90,14 +90,14 @@ OKAY. The block counts the beats of each burst and does not read RLAST.
 1.4 Register ring
 -----------------
 
-============== ===== ===== ==================================================
-Port           Dir   Width Function
-============== ===== ===== ==================================================
-``ring_in_valid``  in  1   Ring word valid from the previous node
-``ring_in_data``   in  32  Ring word from the previous node
-``ring_out_valid`` out 1   Ring word valid to the next node
-``ring_out_data``  out 32  Ring word to the next node
-============== ===== ===== ==================================================
+================== ===== ===== ==================================================
+Port               Dir   Width Function
+================== ===== ===== ==================================================
+``ring_in_valid``  in    1     Ring word valid from the previous node
+``ring_in_data``   in    32    Ring word from the previous node
+``ring_out_valid`` out   1     Ring word valid to the next node
+``ring_out_data``  out   32    Ring word to the next node
+================== ===== ===== ==================================================
 
 2 Build descriptor
 ==================

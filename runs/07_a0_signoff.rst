@@ -33,7 +33,7 @@ Setup slack, func, SS               +68.0 ps      +64.2 ps
 Hold slack, FF                      +8.7 ps       +8.7 ps
 Worst data slew, SS                 --            118.4 ps
 Mean core clock arrival, SS         329.4 ps      343.2 ps
-Worst clock-pin slew, TT            37.3 ps      36.3 ps
+Worst clock-pin slew, TT            37.3 ps       36.3 ps
 Power, workload at SS               81.3 mW       82.1 mW
 DRC                                 148 (M7.W.2)  0
 =================================== ============= =============
