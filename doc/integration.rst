@@ -108,14 +108,16 @@ descriptor bit order.
 6 Hand-off views
 ================
 
-The views of each revision are built from its final layout by ``make
-handoff`` into ``build/handoff/a0/`` and ``build/handoff/b0/`` and are never
-committed (``make handoff-a0`` builds A0 alone). Each corner's timing model
-and parasitics are written in a router session of their own, so that no view
-carries another corner's delays. Release 1.0 is A0 as signed off in run 9
-(commit ``ded82c8``) and B0 as signed off in run 10 (commit ``44e2b68``);
-both final layouts equal those of runs 7 and 8 byte for byte, and later
-commits rebuild them unchanged, so ``make handoff`` gives the released
+The views of each level are built from its final layout by ``make
+handoff`` into ``build/handoff/a0/``, ``build/handoff/b0/`` and
+``build/handoff/fast/`` and are never committed (``make handoff-a0`` builds
+A0 alone). Each corner's timing model and parasitics are written in a
+router session of their own, so that no view carries another corner's
+delays. Release 1.1 is A0 as signed off in run 17 (commit ``7b50940``), B0
+as signed off in run 18 (commit ``0e1be4f``) and the fast grade as signed
+off in run 19 (commit ``2c47f82``). A0's and B0's final layouts equal
+those of release 1.0 byte for byte, and later commits rebuild all three
+unchanged, so ``make handoff`` gives the released
 views. The files are listed below.
 
 =================== ====================================================

@@ -185,3 +185,43 @@ taps, fill and macros. Each run has its record in this folder.
      - 0
      - --
      - --
+   * - 16 (fast)
+     - ``691c5a3``, run 14's layout
+     - whole sign-off, recorded
+     - +11.2
+     - 0
+     - +7.5 (10 ps)
+     - 0
+     - 0
+     - 90,221 placed
+     - 48.1%
+   * - 17
+     - ``7b50940``
+     - release 1.1 sign-off of A0 (same layout as run 7)
+     - +48.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 79,891 placed
+     - 46.2%
+   * - 18 (B0)
+     - ``0e1be4f``
+     - release 1.1 sign-off of B0 (same layout as run 8)
+     - +48.1
+     - 0
+     - +4.8 (10 ps)
+     - --
+     - 0
+     - 414 cells added
+     - 46.2%
+   * - 19 (fast)
+     - ``2c47f82``
+     - release 1.1 sign-off of the fast grade (same layout as run 14)
+     - +11.2
+     - 0
+     - +7.5 (10 ps)
+     - 0
+     - 0
+     - 90,221 placed
+     - 48.1%
