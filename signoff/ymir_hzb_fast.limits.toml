@@ -92,3 +92,10 @@ min    = 245
 [[goal]]
 figure = "die_area_um2"
 max    = 43860
+
+# Power recovery of release 1.2: workload power at SS at least 10% under
+# release 1.1's 92.71 mW, on the unchanged workload case
+
+[[goal]]
+figure = "power_mw"
+max    = 83.4
