@@ -250,6 +250,46 @@ clock-split: $(CTS_DB) $(FINAL_DB)
 	    $(PLACE_AND_ROUTE) flow/clock_split.tcl 2>&1 | tee $(LOG_DIR)/clock_split_final.log
 	@paste -d'|' $(RUN)/cts/reports/clock_split.rpt $(RUN)/final/reports/clock_split.rpt
 
+# Workload power of the tree stage, with the activity that the sign-off
+# simulated on a routed layout, and its breakdown on the routed layout
+SIGNOFF_OUT    ?= build/signoff/$(TOP)
+POWER_LIMITS   ?= signoff/$(TOP).limits.toml
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_MW        = $(shell python3 -c 'import sys, tomllib; \
+                    print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' \
+                    $(POWER_LIMITS))
+.PHONY: power-estimate power-breakdown power-breakdown-bad
+power-estimate: $(CTS_DB)
+	@test -f $(POWER_ACTIVITY) || { echo "power-estimate: no activity $(POWER_ACTIVITY); run the sign-off's power check first"; exit 1; }
+	IN_DB=$(CTS_DB) SDC=$(FUNC_SDC) ACTIVITY=$(POWER_ACTIVITY) CLOCK=core_clk MACRO_MW="$(POWER_MW)" \
+	    $(PLACE_AND_ROUTE) flow/power_estimate.tcl 2>&1 | tee $(LOG_DIR)/power_estimate.log
+	python3 tools/check_log.py layout $(LOG_DIR)/power_estimate.log
+	@grep '^power_estimate: instances' $(LOG_DIR)/power_estimate.log
+
+power-breakdown:
+	python3 flow/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --def $(SIGNOFF_OUT)/layout/final.def \
+	    --limits $(POWER_LIMITS) > $(RUN)/final/reports/power_breakdown.rpt
+	@cat $(RUN)/final/reports/power_breakdown.rpt
+
+# The breakdown must refuse a damaged power table and a total that is not
+# the sign-off's
+power-breakdown-bad:
+	@mkdir -p $(RUN)/tests
+	@head -50 $(SIGNOFF_OUT)/power/instances.tsv > $(RUN)/tests/bad_instances.tsv
+	@printf 'u_bad\tBUFx2_ASAP7_75t_R\t1e-06\n' >> $(RUN)/tests/bad_instances.tsv
+	@if python3 flow/power_breakdown.py --instances $(RUN)/tests/bad_instances.tsv \
+	        --activity $(POWER_ACTIVITY) --def $(SIGNOFF_OUT)/layout/final.def --limits $(POWER_LIMITS) \
+	        > $(RUN)/tests/bad_power.log 2>&1; then \
+	    echo "power-breakdown-bad: a table row with three fields passed"; exit 1; fi
+	@grep -q '3 fields' $(RUN)/tests/bad_power.log && cat $(RUN)/tests/bad_power.log
+	@if python3 flow/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv --expect-mw 1.0 \
+	        --activity $(POWER_ACTIVITY) --def $(SIGNOFF_OUT)/layout/final.def --limits $(POWER_LIMITS) \
+	        > $(RUN)/tests/bad_power.log 2>&1; then \
+	    echo "power-breakdown-bad: a total of 1 mW was taken for the sign-off's"; exit 1; fi
+	@grep -q 'differs from the sign-off' $(RUN)/tests/bad_power.log && cat $(RUN)/tests/bad_power.log
+	@echo "power-breakdown-bad: refused as expected"
+
 # The same report must refuse a port register whose clock comes late
 port-skew-bad: $(CTS_DB)
 	@mkdir -p $(RUN)/tests

@@ -49,10 +49,12 @@ fast-constraints-bad:
 # Flow and checks of the grade, each in a make of its own
 # ================================================================
 FAST_VARS := RUN=$(FAST_RUN) DESIGN_JSON=$(FAST_DESIGN) SIGNOFF_CONFIG=$(FAST_CONFIG) \
-             FUNC_SDC=$(word 1,$(FAST_SDCS)) SHIFT_SDC=$(word 2,$(FAST_SDCS)) CI_OUT=build/signoff-ci-fast
+             FUNC_SDC=$(word 1,$(FAST_SDCS)) SHIFT_SDC=$(word 2,$(FAST_SDCS)) CI_OUT=build/signoff-ci-fast \
+             SIGNOFF_OUT=build/signoff/$(TOP)_fast POWER_LIMITS=signoff/$(TOP)_fast.limits.toml
 
 FAST_TARGETS := synth floorplan place cts route final equiv equiv-final early check-floorplan check-floorplan-bad \
-                check-flow-bad port-skew port-skew-bad clock-split scan-shift four-state ci-bench ci-flow clean
+                check-flow-bad port-skew port-skew-bad clock-split power-estimate power-breakdown power-breakdown-bad scan-shift four-state \
+                ci-bench ci-flow clean
 
 .PHONY: $(addprefix fast-,$(FAST_TARGETS))
 
