@@ -337,3 +337,72 @@ synthesis. The table below lists them with their fixes.
        indexed by its own whole pointer bits.
      - grade's synthesis log; equivalence of the grade's netlists with
        its RTL
+
+5 Fast grade power
+==================
+
+Section 10.5 of the specification (power of the fast grade) was reviewed
+before the grade's new layout was judged, by a reading that had only the
+requirements, the specification and the grade's limits. The table below
+lists its findings P1 to P6 with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - Every macro clock now arrives one gate delay later. Paths from the
+       tags' and line banks' outputs into registers lose that delay at
+       launch and get nothing back at capture, and the tag path shared
+       a clock-to-output and compare with a path that failed by 19.8 ps
+       in trial run 13. OCV on the two gates of the tag-to-bank path
+       costs another 4.5 to 6 ps.
+     - moderate
+     - None in the design. The gates stand at the macro pins, so the
+       delay is that of one ICGx5 driving a short stub, and the paths are
+       timed with it at every stage and by the sign-off.
+     - run 21: tree-stage and routed path reports, sign-off slack
+   * - P2
+     - At FF every macro input is captured one gate delay later. A fill
+       whose bank enable falls right after the enabled edge could lose
+       its write if that hold were not met.
+     - moderate
+     - Hold repair of the tree stage and of routing times the gated
+       arrival, and the hold-buffer share is measured.
+     - run 21: sign-off hold at FF, hold-buffer share; bench runs with
+       fills
+   * - P3
+     - Section 10.4 said the grade's patch sets only the queue depth. If
+       the shared SRAM wrapper were edited in place, A0 and B0 would no
+       longer rebuild their signed-off netlists.
+     - moderate
+     - The gates are in the grade's patch, and section 10.4 says so. The
+       tree stage's new step finds no macro gate in A0.
+     - A0 rebuilt through its final stage with an unchanged DEF
+   * - P4
+     - Section 3.3 forces every clock-gate enable on during reset, and
+       section 10.5 enabled the macro gates by ``ce`` alone.
+     - minor
+     - Section 10.5 states that the macro gates take no reset term.
+     - four-state run of RTL and final netlist
+   * - P5
+     - The estimate's fall (25.77 mW) exceeded the most the measure can
+       remove (25.36 mW), the expected figure did not follow from the
+       calibration, and "a third" of the power was 27%.
+     - minor
+     - Section 10.5 splits the fall into the macros (25.39 mW) and a
+       smaller clock tree (0.54 mW), scales the estimate to 66.7 mW and
+       gives 27%.
+     - run 21: sign-off power against the estimate
+   * - P6
+     - The saving rests on typical-only macro models, but was called
+       expected without saying that no silicon saving is claimed.
+     - minor
+     - Section 10.5 says the figures are the models' estimates and that
+       no saving on silicon is claimed.
+     - plan, section 10.5

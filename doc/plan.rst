@@ -657,10 +657,13 @@ that the budget leaves inside the block.
 ----------
 
 The grade's patch (``fast/rtl.patch``) sets the tile queue depth and its
-pointers, and make applies it to a copy of A0's RTL. Its constraints are
-generated from A0's, with B0's hold uncertainty and transition and the
-grade's period, and nothing else changes. The flow's scripts are A0's,
-which count their transition margin from each SDC's own limit.
+pointers and puts a clock gate in front of each macro (section 10.5), and
+make applies it to a copy of A0's RTL, so A0's shared SRAM wrapper stays
+as released. Its constraints are generated from A0's, with B0's hold
+uncertainty and transition and the grade's period, and nothing else
+changes. The flow's scripts are A0's, which count their transition margin
+from each SDC's own limit. The tree stage hangs a macro's own gate where
+it would hang the macro, a step that finds no such gate in A0.
 
 The clock tree is A0's design. Its trunk and leaf trees were sized at SS
 with no dependence on the period, and the port budgets count from the mean
@@ -673,3 +676,94 @@ width. The grade was tried with the rule at 0.16 um, a width that M6 and M7
 allow (run 15). Setup slack fell from +14.4 to +12.7 ps, and the repair
 left ``core_rst_n`` without its input buffer, which the sign-off's
 electrical check refuses, so the grade keeps A0's rule.
+
+10.5 Power
+----------
+
+Release 1.1 of the grade drew 92.71 mW at SS on its workload run (run 16,
+repeated on the same layout as run 20), and release 1.2 must draw at most
+83.4 mW with every other target unchanged. The table below sums the
+sign-off's instance power of run 20 by cell class. The fixed column is the
+macro power of the limits, which the sign-off adds to each macro instance
+whatever its activity.
+
+==================== ======= ========= ========= ======== ====== =======
+Class                Cells   Internal  Switching Leakage  Fixed  Total
+==================== ======= ========= ========= ======== ====== =======
+Macros               10      33.63     0.00      1.29     26.92  61.84
+Free flip-flops      10,094  12.02     0.27      0.05     0      12.34
+Clock buffers        934     4.99      5.41      0.15     0      10.54
+Gated flip-flops     9,785   2.29      0.24      0.04     0      2.56
+Clock gates          1,045   0.82      0.43      0.05     0      1.30
+Logic and repair     63,167  1.34      2.14      0.21     0      3.69
+Hold buffers         5,157   0.33      0.10      0.01     0      0.44
+Total                                                            92.71
+==================== ======= ========= ========= ======== ====== =======
+
+All figures are in mW. The macros' internal power is their clock pin
+alone. Each macro model charges 1.345 pJ on either clock edge whether or
+not ``ce_in`` is set, which is 3.36 mW a macro at 1.25 GHz, and all ten
+are clocked every cycle. The next table gives the share of cycles that
+enable each kind.
+
+======================== ======= ============== ====================
+Macros                   Copies  Enabled cycles Clock power unused
+======================== ======= ============== ====================
+Line banks (256 x 128)   4       12.5%          11.78 mW
+Tags (64 x 21)           4       48.3 to 48.7%  6.94 mW
+Row store (256 x 64)     2       1.1% and 0.4%  6.68 mW
+======================== ======= ============== ====================
+
+More than a quarter of the block's power (25.4 mW, 27%) is therefore
+drawn by macros in cycles that access nothing. The free flip-flops come next. Most of their
+12.34 mW is clock pin power of register groups that hold their data, led
+by the fetch unit's tile queue (1,920 flip-flops, 2.18 mW, changed in
+under 0.1% of cycles), the AXI4 read queue and read pins (1,536, 2.14 mW)
+and the W data and skid registers (1,024, 1.25 mW). Half of the
+flip-flops already sit behind 36 clock gates, whose enable duties run from
+0.3% to 55%.
+
+Measure 1 is a clock gate in the SRAM wrapper, enabled by the macro's chip
+enable, with ``scan_en`` as its test enable. It is expected to save the
+25.4 mW of the second table, less about 0.03 mW for the ten gates. The
+macro model leaves ``rd_out`` as it was in a cycle without ``ce_in``, so a
+removed edge changes no result, and ``ce_in`` stays connected. Unlike the
+register gates of section 3.3, these gates take no reset term, because a
+macro holds no state that reset sets, and its enable is low from the first
+reset edge. The line banks' enable and the row store's are registers, and
+the tags' enable comes from the issue stage.
+
+The tree stage hangs each gate's clock pin where the macro's was, beside
+the nearest leaf of the free tree, and puts the gate (ICGx5) at the
+macro's clock pin. Every macro pin then sees the gate's delay on top of
+its former arrival. The tag-to-bank path has that delay at both ends.
+Paths from the macros' outputs into registers lose it, and hold at the
+macros' inputs gains it, which the hold repair of the tree stage and of
+routing sees, since it times the gated arrival.
+
+The measure is judged at the clock-tree stage by the flow's power
+estimate, which takes the sign-off's activity of the routed layout for
+every pin with an RTL name and gives a gated macro its enable's duty. On
+release 1.1's tree stage it gives 91.97 mW, 0.8% under the sign-off's
+92.71 mW. On the grade's new tree stage it gives 66.20 mW. Of the fall of
+25.77 mW, the macros give 25.39 mW, and a clock tree with 80 fewer gate
+copies on the new placement gives 0.54 mW. Scaled by the calibration,
+about 66.7 mW is expected at sign-off, 16.7 mW under the goal.
+
+The measure alone meets the goal, so the following were estimated from the
+breakdown and not taken:
+
+* Clock gates on the holding register groups above, at most 5.6 mW. They
+  would put enables on the AXI4 paths that have the least slack at
+  0.8 ns.
+* A clock tree of fewer buffers, within the 10.54 mW of the buffers.
+* Downsizing and higher-Vt cells, within the 1.8 mW of leakage and the
+  3.7 mW of logic.
+* Fewer hold buffers, within their 0.44 mW.
+
+The saving counts what the macro model charges. A compiled SRAM usually
+gates its own array on chip enable, so on such a macro most of the 25.4 mW
+would not be drawn in the first place, and the gate saves the clock pin's
+load and input stage. The figures are the sign-off's estimates from the
+kit's macro models, and no saving on silicon is claimed. The fixed macro
+power of the limits (26.92 mW) is not changed by any measure.
