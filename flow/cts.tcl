@@ -34,6 +34,9 @@ set leaf_fanout   28
 set leaf_diameter 18
 # Clock wires stay on M4 and above, the trunk and branches on M6 and M7
 set trunk_layers M6-M7
+# ICGx3 gave 72 to 85 ps at SS on 24 registers, too close to the clock
+# slew limit at TT; ICGx5 drives the same leaf in about half that
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 
 proc micron {value} {
     return [expr {round($value * $::dbu)}]
@@ -58,13 +61,31 @@ proc sink_x {iterm} {
 # ================================================================
 # The tree builder would balance the macros on a tree of their own, well
 # ahead of the registers. Their clock pins are taken off here and hung
-# on the nearest leaf of the register tree once it stands.
+# on the nearest leaf of the register tree once it stands. A macro behind
+# a clock gate of its own keeps it, and the gate's clock pin is hung.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
-    lappend macro_pins $iterm
-    $iterm disconnect
+    set hung $iterm
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [regexp {^ICG} [[[$other getInst] getMaster] getName]]} {
+            set hung [[$other getInst] findITerm CLK]
+        }
+    }
+    lappend macro_pins [list $iterm $hung]
+    $hung disconnect
+    # The gate stands at the macro's clock pin, strong enough that the
+    # repair ahead of the tree leaves its short output net alone
+    if {$hung ne $iterm} {
+        set gate [$hung getInst]
+        lassign [$iterm getAvgXY] found x y
+        $gate swapMaster $gate_master
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        [$iterm getNet] setSigType CLOCK
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
 }
 
 # ================================================================
@@ -148,9 +169,6 @@ proc tap_of {x} {
 # place of a leaf buffer and the tree builder balances it with the rest.
 set gate_fanout 24
 set gate_bin    [micron 12.0]
-# ICGx3 gave 72 to 85 ps at SS on 24 registers, too close to the clock
-# slew limit at TT; ICGx5 drives the same leaf in about half that
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set copies 0
 set gates {}
 foreach iterm $sinks {
@@ -248,8 +266,9 @@ global_connect
 # ================================================================
 # Macros on the register tree
 # ================================================================
-# Each macro's clock pin hangs beside the nearest leaf of the free tree,
-# reached from a tap through buffers alone and never behind a gate
+# Each macro's clock pin, or the clock pin of the macro's own gate, hangs
+# beside the nearest leaf of the free tree, reached from a tap through
+# buffers alone and never behind a register gate
 set leaves {}
 set pending $tap_nets
 while {[llength $pending]} {
@@ -271,7 +290,8 @@ while {[llength $pending]} {
         lappend leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
     }
 }
-foreach iterm $macro_pins {
+foreach pins $macro_pins {
+    lassign $pins iterm hung
     lassign [$iterm getAvgXY] found x y
     set best ""
     set nearest 1e18
@@ -297,9 +317,12 @@ foreach iterm $macro_pins {
     $macro_net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
     [$buffer findITerm Y] connect $macro_net
-    $iterm connect $macro_net
+    $hung connect $macro_net
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
+    if {$hung ne $iterm} {
+        unset_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
     puts [format "cts: %s clocked beside %s, %.1f um away" $macro_name [$best getName] [expr {$nearest / $dbu}]]
 }
 global_connect
