@@ -100,7 +100,7 @@ STAMP = python3 flow/stamp.py
 timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(2).time
 
 .PHONY: all synth floorplan place cts route final equiv equiv-final early check-floorplan check-floorplan-bad check-flow-bad \
-        port-skew port-skew-bad clock-split \
+        port-skew port-skew-bad clock-split eco-slew-bad \
         ci-flow clean FORCE
 all: final
 
@@ -186,7 +186,7 @@ LAYERS_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 FINAL_PNG  := $(FINAL_DIR)/$(TOP).png
 
 $(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DB)
-	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/final.tcl flow/merge_gds.py flow/layout_image.tcl flow/feeds.py \
+	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) flow/final.tcl flow/eco_slew.tcl flow/merge_gds.py flow/layout_image.tcl flow/feeds.py \
 	    flow/report_paths.tcl flow/libraries.tcl flow/check_macros.tcl tools/tools.mk -- $(CELL_GDS) $(MACRO_GDS)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
@@ -231,6 +231,13 @@ check-flow-bad: $(PLACE_DB)
 	    > $(RUN)/tests/bad_constraints.log 2>&1
 	@if python3 tools/check_log.py layout $(RUN)/tests/bad_constraints.log; then \
 	    echo "check-flow-bad: the log check passed constraints that match nothing"; exit 1; fi
+
+# The routed slew repair must refuse clock pins over its bound
+eco-slew-bad: $(ROUTE_DB)
+	@mkdir -p $(RUN)/tests
+	IN_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) REPORTS=$(RUN)/tests $(PLACE_AND_ROUTE) tests/cases/bad_eco_slew.tcl \
+	    2>&1 | tee $(RUN)/tests/bad_eco_slew.log
+	@grep -q 'refused as it must' $(RUN)/tests/bad_eco_slew.log
 
 # Spread of the port registers around the mean clock arrival, and insertion delay
 SKEW_REPORT := $(CTS_DIR)/reports/port_skew.rpt

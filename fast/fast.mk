@@ -53,8 +53,8 @@ FAST_VARS := RUN=$(FAST_RUN) DESIGN_JSON=$(FAST_DESIGN) SIGNOFF_CONFIG=$(FAST_CO
              SIGNOFF_OUT=build/signoff/$(TOP)_fast POWER_LIMITS=signoff/$(TOP)_fast.limits.toml
 
 FAST_TARGETS := synth floorplan place cts route final equiv equiv-final early check-floorplan check-floorplan-bad \
-                check-flow-bad port-skew port-skew-bad clock-split power-estimate power-breakdown power-breakdown-bad scan-shift four-state \
-                ci-bench ci-flow clean
+                check-flow-bad port-skew port-skew-bad clock-split eco-slew-bad power-estimate power-breakdown \
+                power-breakdown-bad scan-shift four-state ci-bench ci-flow clean
 
 .PHONY: $(addprefix fast-,$(FAST_TARGETS))
 

@@ -12,6 +12,11 @@ set reports $::env(REPORTS)
 set block   [ord::get_db_block]
 
 # ================================================================
+# Slew repair on the routed wires
+# ================================================================
+source flow/eco_slew.tcl
+
+# ================================================================
 # Fill
 # ================================================================
 # Decap first where it fits, then plain fillers. Each gap takes the
