@@ -66,8 +66,10 @@ fast: fast-final
 # ================================================================
 # Hand-off views and pin orders
 # ================================================================
-HANDOFF_FAST_LAYOUT ?= $(FAST_RUN)/final
-HANDOFF_FAST_SDCS   ?= $(FAST_SDCS)
+HANDOFF_FAST_LAYOUT  ?= $(FAST_RUN)/final
+HANDOFF_FAST_SDCS    ?= $(FAST_SDCS)
+HANDOFF_FAST_SIGNOFF ?= build/signoff/$(TOP)_fast
+HANDOFF_FAST_LIMITS  ?= signoff/$(TOP)_fast.limits.toml
 
 .PHONY: handoff-fast pin-order-fast
 

@@ -10,6 +10,13 @@ HANDOFF_A0_SDCS   ?= constraints/func.sdc constraints/shift.sdc
 HANDOFF_B0_LAYOUT ?= build/$(TOP)_b0/final
 HANDOFF_B0_SDCS   ?= constraints/b0/func.sdc constraints/b0/shift.sdc
 
+# Each level's whole sign-off run gives its timing, IR-drop and power
+# reports, and its limits the fixed macro power
+HANDOFF_A0_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_B0_SIGNOFF ?= build/signoff/$(TOP)_b0
+HANDOFF_A0_LIMITS  ?= signoff/$(TOP).limits.toml
+HANDOFF_B0_LIMITS  ?= signoff/$(TOP)_b0.limits.toml
+
 .PHONY: handoff handoff-a0 handoff-b0 pin-order pin-order-a0 pin-order-b0 pin-order-bad \
         handoff-views handoff-pins handoff-pins-bad
 
@@ -18,7 +25,8 @@ pin-order: pin-order-a0 pin-order-b0
 
 # Each revision runs in a make of its own, which sees one layout
 handoff_make = +$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) HANDOFF_REV=$(2) \
-               HANDOFF_LAYOUT=$(HANDOFF_$(3)_LAYOUT) HANDOFF_SDCS="$(HANDOFF_$(3)_SDCS)"
+               HANDOFF_LAYOUT=$(HANDOFF_$(3)_LAYOUT) HANDOFF_SDCS="$(HANDOFF_$(3)_SDCS)" \
+               HANDOFF_SIGNOFF=$(HANDOFF_$(3)_SIGNOFF) HANDOFF_LIMITS=$(HANDOFF_$(3)_LIMITS)
 
 handoff-a0:    ; $(call handoff_make,handoff-views,a0,A0)
 handoff-b0:    ; $(call handoff_make,handoff-views,b0,B0)
@@ -97,6 +105,18 @@ $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP)_pg.v &: $(HANDOFF_IN)/$(TOP).odb
 	@$(call handoff_session,IN_DB=$< \
 	    OUT_LEF=$(HANDOFF_OUT)/$(TOP).lef OUT_PG_NETLIST=$(HANDOFF_OUT)/$(TOP)_pg.v,abstract)
 
+# ================================================================
+# Sign-off reports
+# ================================================================
+HANDOFF_REPORTS := $(addprefix $(HANDOFF_OUT)/reports/,timing.rpt ir.rpt power.rpt)
+HANDOFF_RUN     := $(abspath $(HANDOFF_SIGNOFF))
+
+$(HANDOFF_RUN)/report.json:
+	@echo "handoff: no $@, the $(HANDOFF_REV) sign-off must be run first"; exit 1
+
+$(HANDOFF_REPORTS) &: $(HANDOFF_RUN)/report.json $(HANDOFF_LIMITS) flow/signoff_reports.py flow/power_breakdown.py
+	python3 flow/signoff_reports.py --signoff $(HANDOFF_RUN) --limits $(HANDOFF_LIMITS) --out $(HANDOFF_OUT)/reports
+
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP)_pg.v \
                  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(c).lib $(HANDOFF_OUT)/$(TOP)_$(c).spef) \
                  $(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(TOP)_$(m).sdc)
@@ -111,8 +131,8 @@ $(HANDOFF_PINS) &: $(HANDOFF_IN)/$(TOP).def flow/pin_order.py
 
 handoff-pins: $(HANDOFF_PINS)
 
-handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_PINS)
-	@cd $(HANDOFF_OUT) && ls -l $(notdir $(HANDOFF_VIEWS)) pins
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_PINS) $(HANDOFF_REPORTS)
+	@cd $(HANDOFF_OUT) && ls -l $(notdir $(HANDOFF_VIEWS)) pins reports
 
 # The pin order must refuse a damaged copy of the layout, one fault a copy
 HANDOFF_BAD_PINS := edge line none

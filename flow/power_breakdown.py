@@ -265,6 +265,7 @@ def main():
     clock_drivers = set(driver.values())
     classes = {name: classify(name, row[0], clock_drivers, gate_of) for name, row in rows.items()}
     units = attribute_units(rows, nets, pins_of, clock_nets, clock_drivers, sinks)
+    units = {name: "(fill, taps, ties)" if classes[name] == "filler, tap, tie" else unit for name, unit in units.items()}
 
     # Fixed macro power is added per instance, as the sign-off does
     extra = {name: fixed[row[0]] / 1e3 for name, row in rows.items() if row[0] in fixed}
