@@ -663,7 +663,10 @@ as released. Its constraints are generated from A0's, with B0's hold
 uncertainty and transition and the grade's period, and nothing else
 changes. The flow's scripts are A0's, which count their transition margin
 from each SDC's own limit. The tree stage hangs a macro's own gate where
-it would hang the macro, a step that finds no such gate in A0.
+it would hang the macro, a step that finds no such gate in A0. The final
+stage extracts the routed layout and buffers every data net that comes
+within 5 ps of the transition limit, which found one net on the grade
+(run 21) and none on A0.
 
 The clock tree is A0's design. Its trunk and leaf trees were sized at SS
 with no dependence on the period, and the port budgets count from the mean

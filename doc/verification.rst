@@ -172,3 +172,16 @@ survivors are five of the six survivors of A0's default draw above, in
 modules that the patch leaves as they are, and the reasons given there
 hold at 0.8 ns: none depends on the period or the queue depth. The grade
 reaches 99.5% of lines and 99.2% of branches.
+
+Release 1.2 puts a clock gate in front of each of the grade's macros,
+enabled by the macro's chip enable (specification, section 10.5). On that
+RTL every bench run passes, coverage stays at 99.5% of lines and 99.2% of
+branches, and the default draw catches the same 26 of 30 and 19 of 20,
+with the same five survivors. One drawn mutant lies in the SRAM wrapper,
+line bank 3's enable inverted at the macro's ``ce_in``, and the bench
+catches it. A mutant that held a macro gate's enable high would change no
+function, since the macro would then see ``ce_in`` low on the added edges
+and keep its output, so such a survivor would be equivalent; none was
+drawn. The four-state run after reset and the scan shift through all eight
+chains pass on the grade's final netlist, with the macro gates' test
+enable on ``scan_en``.

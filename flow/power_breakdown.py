@@ -11,7 +11,6 @@ import re
 import sys
 import tomllib
 
-CLOCK_MASTERS = ("BUF", "INV", "CKINV")
 REGISTER = re.compile(r"^(SDF|DFF)")
 GATE = re.compile(r"^ICG")
 
@@ -93,7 +92,7 @@ def read_def(path):
                     in_pins = True
                 if current is None:
                     continue
-                pins, plus, rest = text.partition("+ ")
+                pins, plus, _ = text.partition("+ ")
                 if in_pins:
                     for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins):
                         if inst != "PIN":
