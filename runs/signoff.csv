@@ -35,16 +35,16 @@ ymir_hzb_b0,wire_length_um,577239
 ymir_hzb_fast,bench_cycles,11657
 ymir_hzb_fast,bench_plane_tiles_per_kcycle,993
 ymir_hzb_fast,bench_raw_tiles_per_kcycle,250
-ymir_hzb_fast,cell_area_um2,14122.7
+ymir_hzb_fast,cell_area_um2,14206.6
 ymir_hzb_fast,core_area_um2,42578.3
 ymir_hzb_fast,die_area_um2,43856.6
 ymir_hzb_fast,excepted_endpoints,444
 ymir_hzb_fast,exceptions,16
-ymir_hzb_fast,hold_slack_ns,0.005943
+ymir_hzb_fast,hold_slack_ns,0.006459
 ymir_hzb_fast,max_delays_ns,10.8
 ymir_hzb_fast,period_ns,0.8
-ymir_hzb_fast,power_mw,92.711
-ymir_hzb_fast,setup_slack_ns,0.014374
-ymir_hzb_fast,synth_cells,66396
-ymir_hzb_fast,timed_endpoints,84570
-ymir_hzb_fast,wire_length_um,585362
+ymir_hzb_fast,power_mw,66.9916
+ymir_hzb_fast,setup_slack_ns,0.040341
+ymir_hzb_fast,synth_cells,66237
+ymir_hzb_fast,timed_endpoints,84430
+ymir_hzb_fast,wire_length_um,596290
