@@ -366,7 +366,8 @@ lists its findings P1 to P6 with their fixes.
      - None in the design. The gates stand at the macro pins, so the
        delay is that of one ICGx5 driving a short stub, and the paths are
        timed with it at every stage and by the sign-off.
-     - run 21: tree-stage and routed path reports, sign-off slack
+     - run 22: sign-off setup +40.3 ps at SS; the tag-to-bank path at
+       +56.6 ps at the layout tool's estimate
    * - P2
      - At FF every macro input is captured one gate delay later. A fill
        whose bank enable falls right after the enabled edge could lose
@@ -374,8 +375,8 @@ lists its findings P1 to P6 with their fixes.
      - moderate
      - Hold repair of the tree stage and of routing times the gated
        arrival, and the hold-buffer share is measured.
-     - run 21: sign-off hold at FF, hold-buffer share; bench runs with
-       fills
+     - run 22: sign-off hold +6.5 ps at FF, hold buffers 3.42% of the
+       cell area; the bench's runs with fills on the RTL and the netlist
    * - P3
      - Section 10.4 said the grade's patch sets only the queue depth. If
        the shared SRAM wrapper were edited in place, A0 and B0 would no
@@ -383,7 +384,8 @@ lists its findings P1 to P6 with their fixes.
      - moderate
      - The gates are in the grade's patch, and section 10.4 says so. The
        tree stage's new step finds no macro gate in A0.
-     - A0 rebuilt through its final stage with an unchanged DEF
+     - A0 rebuilt through its tree and final stages with its final DEF
+       unchanged (``5f5ad3c2...``)
    * - P4
      - Section 3.3 forces every clock-gate enable on during reset, and
        section 10.5 enabled the macro gates by ``ce`` alone.
@@ -398,7 +400,8 @@ lists its findings P1 to P6 with their fixes.
      - Section 10.5 splits the fall into the macros (25.39 mW) and a
        smaller clock tree (0.54 mW), scales the estimate to 66.7 mW and
        gives 27%.
-     - run 21: sign-off power against the estimate
+     - runs 21 and 22: 66.99 mW at sign-off against the 66.7 mW
+       expected
    * - P6
      - The saving rests on typical-only macro models, but was called
        expected without saying that no silicon saving is claimed.

@@ -751,7 +751,10 @@ release 1.1's tree stage it gives 91.97 mW, 0.8% under the sign-off's
 92.71 mW. On the grade's new tree stage it gives 66.20 mW. Of the fall of
 25.77 mW, the macros give 25.39 mW, and a clock tree with 80 fewer gate
 copies on the new placement gives 0.54 mW. Scaled by the calibration,
-about 66.7 mW is expected at sign-off, 16.7 mW under the goal.
+about 66.7 mW is expected at sign-off, 16.7 mW under the goal. The
+routed layout (run 22) drew 66.99 mW at sign-off, 16.4 mW under the goal,
+with setup at +40.3 ps and hold at +6.5 ps, and met every other target of
+section 10.1.
 
 The measure alone meets the goal, so the following were estimated from the
 breakdown and not taken:

@@ -170,7 +170,7 @@ def classify(name, cell, clock_drivers, gate_of):
         return "filler, tap, tie"
     if name.startswith("hold"):
         return "hold buffer"
-    if name.startswith(("rebuffer", "load_slew", "input", "output", "split", "scan")):
+    if name.startswith(("rebuffer", "load_slew", "input", "output", "split", "scan", "eco_slew")):
         return "repair buffer " + vt_of(cell)
     return "logic " + vt_of(cell)
 
