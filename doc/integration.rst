@@ -113,12 +113,12 @@ handoff`` into ``build/handoff/a0/``, ``build/handoff/b0/`` and
 ``build/handoff/fast/`` and are never committed (``make handoff-a0`` builds
 A0 alone). Each corner's timing model and parasitics are written in a
 router session of their own, so that no view carries another corner's
-delays. Release 1.1 is A0 as signed off in run 17 (commit ``7b50940``), B0
+delays. Release 1.2 is A0 as signed off in run 17 (commit ``7b50940``), B0
 as signed off in run 18 (commit ``0e1be4f``) and the fast grade as signed
-off in run 19 (commit ``2c47f82``). A0's and B0's final layouts equal
-those of release 1.0 byte for byte, and later commits rebuild all three
-unchanged, so ``make handoff`` gives the released
-views. The files are listed below.
+off in run 22 (commit ``ef5dc13``) and rebuilt byte for byte by the
+release run 23 (commit ``e91c890``) A0's and B0's final layouts equal those of release 1.0
+byte for byte, and later commits rebuild all three unchanged, so ``make
+handoff`` gives the released views. The files are listed below.
 
 =================== ====================================================
 View                File
@@ -133,7 +133,20 @@ Parasitics          ``ymir_hzb_ss.spef``, ``ymir_hzb_tt.spef``, ``ymir_hzb_ff.sp
 Constraints         ``ymir_hzb_func.sdc``, ``ymir_hzb_shift.sdc``
 South pin order     ``pins/south_l2.csv``
 North pin order     ``pins/north_rop.csv``
+Sign-off reports    ``reports/timing.rpt``, ``reports/ir.rpt``,
+                    ``reports/power.rpt``
 =================== ====================================================
+
+The sign-off reports are written from the level's whole sign-off run
+(``build/signoff/ymir_hzb``, ``build/signoff/ymir_hzb_b0`` and
+``build/signoff/ymir_hzb_fast``, or the folder that
+``HANDOFF_A0_SIGNOFF``, ``HANDOFF_B0_SIGNOFF`` or ``HANDOFF_FAST_SIGNOFF``
+names), and make refuses a folder that holds no whole run that passed. The
+timing report lists setup, hold and the other timing checks by mode and
+corner, with port skew and clock-pin slew. The IR-drop report gives the
+worst drop of each rail. The power report gives the workload power with
+its parts, and its breakdown by cell class, by unit, by macro and by clock
+gate, which reproduces the sign-off's total.
 
 The timing models describe the functional mode. They are written from its
 constraints without the driving cells, because the model would otherwise
@@ -182,6 +195,20 @@ the sign-off models each crossing as an ideal source
 (``signoff/ymir_hzb.feeds.toml``, generated from the final layout by
 ``flow/feeds.py``). The drop of the chip's M8 and M9 from its bumps to the
 crossings comes on top and is not part of the block's figure.
+
+The table below gives each level's power at SS on the bench's workload
+run, as the sign-off measures it from the final netlist with extracted
+parasitics. It includes the specification's fixed power of each macro
+(24.2 mW for the ten at 1.125 GHz, 26.92 mW at 1.25 GHz), and each
+level's ``reports/power.rpt`` (section 6) breaks it down.
+
+========== ============ ==========================
+Level      Power        Sign-off run
+========== ============ ==========================
+A0         82.05 mW     run 17 (release 1.1)
+B0         82.08 mW     run 18 (release 1.1)
+Fast grade 66.99 mW     run 22 (release 1.2)
+========== ============ ==========================
 
 8 Clocks
 ========
@@ -261,6 +288,7 @@ below.
 Item                        Fast grade
 =========================== ===============================================
 Core clock                  0.800 ns, 27 ps setup and 10 ps hold uncertainty
+Workload power at SS        66.99 mW (release 1.2), 92.71 mW in release 1.1
 ID 0 reads outstanding      up to 640 (section 3.2)
 Full rate up to             534 core cycles of read latency (426.7 ns)
 Port budgets                as A0 in absolute time (section 9)
@@ -269,3 +297,8 @@ Views                       ``make handoff-fast`` into ``build/handoff/fast/``
 
 Its views are the same set as A0's (section 6), written from its own
 layout and its generated constraints (``constraints/fast/``).
+
+From release 1.2 each of the grade's macros is clocked only in the cycles
+that enable it, through a clock gate at its clock pin (specification,
+section 10.5). The block's ports, their timing and its function are
+unchanged.

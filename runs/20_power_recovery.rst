@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------
 
 ===========================================================
-Runs 20 to 22: power recovery of the fast grade
+Runs 20 to 23: power recovery of the fast grade
 ===========================================================
 
 Release 1.1 of the fast grade drew 92.71 mW at SS on its workload (run
@@ -96,6 +96,13 @@ The gates left the setup slack higher than release 1.1's (+40.3 against
 unit, is now at +42 ps at the layout tool's estimate, on a placement that
 moved with the new gates. The port registers and the mean arrival moved
 by a few ps, within their budgets.
+
+Release run 23 rebuilt the grade from a clean clone of commit ``e91c890``
+with ``make signoff-fast SIGNOFF_FLAGS=--release``. Its final DEF equals
+run 22's, and it gave SIGNOFF PASS with 29 checks, the record check holding
+all 18 figures to ``runs/signoff.csv``. The clone stood outside the
+project's folder, so the lock check found no locked copy and was not
+applicable there; run 22 compared the lock and passed it.
 
 4 Comparison
 ============

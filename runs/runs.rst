@@ -225,3 +225,43 @@ taps, fill and macros. Each run has its record in this folder.
      - 0
      - 90,221 placed
      - 48.1%
+   * - 20 (fast)
+     - ``70836b3``, run 14's layout
+     - sign-off power check and its breakdown
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 90,221 placed
+     - 48.1%
+   * - 21 (fast)
+     - ``8cbd288``
+     - whole sign-off with gated macros, failed on one slew
+     - +28.7
+     - 0
+     - +7.4 (10 ps)
+     - 0
+     - 0
+     - 91,278 placed
+     - 48.3%
+   * - 22 (fast)
+     - ``ef5dc13``
+     - whole sign-off with the slew repair, recorded
+     - +28.7
+     - 0
+     - +7.4 (10 ps)
+     - 0
+     - 0
+     - 91,279 placed
+     - 48.3%
+   * - 23 (fast)
+     - ``e91c890``, clean clone
+     - release 1.2 sign-off of the fast grade (same layout as run 22)
+     - +28.7
+     - 0
+     - +7.4 (10 ps)
+     - 0
+     - 0
+     - 91,279 placed
+     - 48.3%
