@@ -27,9 +27,10 @@ ACCEPTED = [
     # XOR and XNOR arcs are grouped otherwise than in the slow one
     r"\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/X(N)?OR2x[12]_ASAP7_75t_R A to Y: "
     r"the linked cell has no such group",
-    # the B0 stage buffers a frozen register's net by hand while A0's
-    # parasitics are loaded, and times that net from placement at once
-    r"\[WARNING STA-3192\] eco_slew_hand\d+/A joins net \S+, whose parasitics lack it",
+    # the B0 stage, also B1's repair, buffers a frozen register's net by
+    # hand while the start's parasitics are loaded, and times that net
+    # from placement at once
+    r"\[WARNING STA-3192\] eco_slew_(b1_)?hand\d+/A joins net \S+, whose parasitics lack it",
 ]
 
 

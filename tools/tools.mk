@@ -43,3 +43,8 @@ EQUIV_CHECK   = $(EQUIV_TOOL) --config
 EQUIV_MUST_DIFFER = sh -c 'if test "$$0" = 1 && grep -q "Verdict: NOT-EQUIVALENT" "$$1"; then \
                     echo "equivalence: the planted difference was found ($$1)"; else \
                     echo "equivalence: no difference found (exit $$0, $$1)"; exit 1; fi'
+
+# Two netlists of one combinational top, without a job file:
+# $(call EQUIV_NETLISTS,GOLDEN,CANDIDATE,TOP,FOLDER); run in FOLDER, inputs in FOLDER/in
+EQUIV_NETLISTS = cd $(realpath $(4)) && $(EQUIV_TOOL) in/$(notdir $(1)) in/$(notdir $(2)) --top $(3) \
+                 $(addprefix --lib ,$(CELL_LIBS)) --report report.json --log check.log --threads $(THREADS) --wall 1800
