@@ -7,6 +7,17 @@ set reports  $::env(REPORTS)
 set work     $::env(WORK)
 file mkdir $reports $work
 
+# The stepping that runs the stage and the layout it starts from; B1
+# runs it as its repair on the layout with its new cones
+set stepping [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "B0"}]
+set start    [expr {[info exists ::env(START)] ? $::env(START) : "A0"}]
+# Cells that a later stepping adds carry its name, so that they differ
+# from the cells that B0 added to the layout it starts from
+set tag [expr {$stepping eq "B0" ? "" : "[string tolower $stepping]_"}]
+# Cells that the fixes may resize or move; B1 keeps every cell of B0's
+# layout in its place and size, so only its own copied cells qualify there
+set movable [expr {[info exists ::env(MOVABLE)] ? $::env(MOVABLE) : "*"}]
+
 # Limits of B0, and the targets that the fixes aim at
 set slew_limit    110.0
 # The sign-off's own timer read 117 ps on a net that this stage timed
@@ -14,7 +25,7 @@ set slew_limit    110.0
 # limit
 set slew_target   90.0
 set hold_margin   2.0
-set change_budget 0.04
+set change_budget [expr {[info exists ::env(CHANGE_BUDGET)] ? $::env(CHANGE_BUDGET) : 0.04}]
 set hold_budget   0.08
 set max_move_um   10
 set max_rounds    3
@@ -278,7 +289,7 @@ proc survey {bound_slew bound_hold} {
 # ================================================================
 set census [survey $slew_limit 0]
 set out [open $reports/census.rpt w]
-puts $out "B0 census of A0's layout at $slew_limit ps and $hold_uncertainty ps of hold uncertainty"
+puts $out "$stepping census of $start's layout at $slew_limit ps and $hold_uncertainty ps of hold uncertainty"
 puts $out ""
 puts $out [format "%-10s %10s %10s %12s %12s" scene setup_ps hold_ps hold_ends slow_pins]
 set slow_nets [dict create]
@@ -493,7 +504,7 @@ proc centroid {net} {
 
 set slew_buffers 0
 proc fix_slew {bound} {
-    global scenes slew_buffer slew_buffers clock_nets
+    global scenes slew_buffer slew_buffers clock_nets tag movable
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set nets [dict create]
@@ -510,7 +521,8 @@ proc fix_slew {bound} {
         if {$kind eq "gate" || $kind eq "repair_buffer" || $kind eq "port_buffer"} {
             set inst [$term getInst]
             set next [bigger [[$inst getMaster] getName]]
-            if {$next ne "" && [net_cause $net] ne "wire" && [has_room $inst $next]} {
+            if {$next ne "" && [net_cause $net] ne "wire" && [string match $movable [$inst getName]] \
+                    && [has_room $inst $next]} {
                 replace_cell [$inst getName] $next
                 puts "b0: resized [$inst getName] to $next for $name"
                 continue
@@ -540,8 +552,8 @@ proc fix_slew {bound} {
             # load, and the frozen driver keeps its pin and its net
             if {[llength [$net getBTerms]]} { fail "net $name of a frozen driver also drives a port" }
             set master [[ord::get_db] findMaster $slew_buffer]
-            set buffer [odb::dbInst_create $block $master eco_slew_hand[incr slew_buffers]]
-            set output [odb::dbNet_create $block eco_slew_hand_net$slew_buffers]
+            set buffer [odb::dbInst_create $block $master eco_slew_${tag}hand[incr slew_buffers]]
+            set output [odb::dbNet_create $block eco_slew_${tag}hand_net$slew_buffers]
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
@@ -571,7 +583,7 @@ proc fix_slew {bound} {
 # stretch of fill wide enough, once; hold buffers take B0's own prefix.
 set sited [dict create]
 proc site_repair_cells {} {
-    global a0 sited
+    global a0 sited tag
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -579,7 +591,7 @@ proc site_repair_cells {} {
         if {[info exists a0($name)] || [string match eco_slew* $name] || [dict exists $sited $name]} continue
         if {[is_fill [$inst getMaster]]} continue
         if {[string match hold* $name]} {
-            set name eco_$name
+            set name eco_$tag$name
             $inst rename $name
         }
         lassign [$inst getLocation] x y
@@ -593,6 +605,18 @@ proc site_repair_cells {} {
 
 build_room
 limit_slew $slew_target
+
+# Buffer insertion legalizes its neighbours, so cells that may not move
+# are locked through the fixes
+set locked {}
+if {$movable ne "*"} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 set round 0
 set clean 0
 while {$round < $max_rounds && !$clean} {
@@ -636,6 +660,8 @@ while {$round < $max_rounds && !$clean} {
               [llength [dict get $check $scene hold]] hold ends, setup [dict get $check $scene setup]"
     }
 }
+
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Whatever misses the B0 limits after the loop stops the stage
 limit_slew $slew_limit
@@ -801,7 +827,7 @@ foreach name [array names a0] {
 set eco_hold_area 0.0
 set eco_hold 0
 foreach inst [$block getInsts] {
-    if {![string match eco_hold* [$inst getName]]} continue
+    if {![string match eco_${tag}hold* [$inst getName]]} continue
     set master [$inst getMaster]
     set eco_hold_area [expr {$eco_hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr eco_hold
@@ -812,7 +838,7 @@ set share [expr {double([dict get $counts added] + [dict get $counts resized] + 
 set churn [expr {double([dict get $counts added] + [dict get $counts fill_added] + [dict get $counts resized] \
                  + [dict get $counts fill_resized] + [dict get $counts moved]) / $a0_cells}]
 set out [open $reports/changes.rpt w]
-puts $out "B0 changes against A0's final layout"
+puts $out "$stepping changes against $start's final layout"
 puts $out ""
 puts $out [format "%-34s %8d" "cells added (buffers, delay cells)" [dict get $counts added]]
 puts $out [format "%-34s %8d" "  of them slew buffers"            $slew_buffers]
@@ -824,14 +850,14 @@ puts $out [format "%-34s %8d" "cells moved"                      [dict get $coun
 puts $out [format "%-34s %8d" "cells removed"                    [dict get $counts removed]]
 puts $out [format "%-34s %8d" "fill and decap removed"           [dict get $counts fill_removed]]
 puts $out [format "%-34s %8d" "nets routed again"                [dict size $touched]]
-puts $out [format "%-34s %8d" "A0 cells (no fill, taps, macros)" $a0_cells]
+puts $out [format "%-34s %8d" "$start cells (no fill, taps, macros)" $a0_cells]
 puts $out [format "%-34s %7.3f%%  (at most %.0f%%)" "share changed" [expr {100.0 * $share}] [expr {100.0 * $change_budget}]]
 puts $out [format "%-34s %7.3f%%" "share with fill counted" [expr {100.0 * $churn}]]
-puts $out [format "%-34s %7.3f%%  (A0 %.3f%%, under %.0f%%)" "hold buffer area" \
+puts $out [format "%-34s %7.3f%%  ($start %.3f%%, under %.0f%%)" "hold buffer area" \
     [expr {100.0 * ($a0_hold_area + $eco_hold_area) / $a0_area}] [expr {100.0 * $a0_hold_area / $a0_area}] [expr {100.0 * $hold_budget}]]
 puts $out [format "%-34s %8d" "rounds of the fix loop"            $round]
 close $out
-if {$share > $change_budget} { fail [format "%.3f%% of A0's cells changed" [expr {100.0 * $share}]] }
+if {$share > $change_budget} { fail [format "%.3f%% of $start's cells changed" [expr {100.0 * $share}]] }
 
 # ================================================================
 # Final timing on the routed layout
@@ -839,7 +865,7 @@ if {$share > $change_budget} { fail [format "%.3f%% of A0's cells changed" [expr
 extract b0
 set final [survey $slew_limit 0]
 set out [open $reports/final_timing.rpt w]
-puts $out "B0 timing of the routed layout at $slew_limit ps and $hold_uncertainty ps of hold uncertainty"
+puts $out "$stepping timing of the routed layout at $slew_limit ps and $hold_uncertainty ps of hold uncertainty"
 puts $out ""
 puts $out [format "%-10s %10s %10s %12s %12s" scene setup_ps hold_ps hold_ends slow_pins]
 set misses {}
@@ -856,6 +882,6 @@ foreach scene $scenes {
     report_checks -path_delay min -scenes $scene -group_path_count 1 -fields {slew cap} -digits 2 >> $reports/final_timing.rpt
     report_check_types -max_slew -max_count 3 -scenes $scene -digits 2 >> $reports/final_timing.rpt
 }
-if {[llength $misses]} { fail "the routed B0 layout misses in [join $misses {, }] (see final_timing.rpt)" }
-puts "b0: routed layout meets B0 limits in every scene"
+if {[llength $misses]} { fail "the routed $stepping layout misses in [join $misses {, }] (see final_timing.rpt)" }
+puts "b0: routed layout meets the B0 limits in every scene"
 report_design_area

@@ -4,10 +4,11 @@
 # ----------------------------------------------------------------
 """Usage: check_b0.py [--a0 A0.def] --b0 B0.def --lef LEF... --lib LIB...
 
-Fails if the hold buffers of A0 and B0 together (hold*, eco_hold*) reach
-8% of the cell area without macros, taps, fill and decap, or if any
-flip-flop, latch or macro of A0 is missing, resized, moved or turned in
-B0, or B0 has one that A0 lacks. Without --a0 it checks the hold-buffer
+Fails if the hold buffers of A0 and B0 together (hold*, eco_hold*, and
+B1's eco_b1_hold*) reach 8% of the cell area without macros, taps, fill
+and decap, or if any flip-flop, latch or macro of A0 is missing, resized,
+moved or turned in B0, or B0 has one that A0 lacks. B1 is checked the
+same way against B0. Without --a0 it checks the hold-buffer
 share of the one layout alone (the fast grade). Anything it cannot read
 is a failure.
 """
@@ -18,7 +19,7 @@ import re
 import sys
 
 HOLD_SHARE = 0.08
-HOLD_NAMES = re.compile(r"^(eco_)?hold")
+HOLD_NAMES = re.compile(r"^(eco_(b1_)?)?hold")
 LEFT_OUT = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
