@@ -409,3 +409,158 @@ lists its findings P1 to P6 with their fixes.
      - Section 10.5 says the figures are the models' estimates and that
        no saving on silicon is claimed.
      - plan, section 10.5
+
+6 B1 stepping
+=============
+
+The B1 plan (the B1 stepping plan, with section 2 of the interface
+specification and section 4 of the specification) was reviewed before
+B1's layout was judged, by a reading that had only the requirements and
+those documents. Three faults had been found in the plan's first draft
+(E1 to E3), and the reading added E4 to E15. The table below lists them
+with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - An 8 x 8 surface with its pyramid inside its depth range, all ends
+       below 2^32: the released bench works out the expected status
+       itself and accepts it, so the case is refused before the first
+       clock, and a status of 0 would wait for accesses that never come.
+       No B1 case can pass on the released bench.
+     - serious
+     - The bench's and the model's rule change in B1's test patches,
+       applied to copies. A0, B0 and the fast grade keep the released
+       bench.
+     - ``make b1-bench``; the released bench refuses every B1 case at
+       load ("status 41, but the range check accepts it")
+   * - E2
+     - Touching ranges (depth [0x100000, 0x104000), pyramid from
+       0x104000) rejected by a closed compare, or a depth range ending at
+       2^32 whose carry is dropped so that a pyramid inside it runs. B1
+       still equals the patched RTL, and the tied-off RTL the released
+       one, so neither equivalence proof sees the fault, and no released
+       case puts two ranges within 8 KB.
+     - serious
+     - A formal proof of the command unit's rejection against the rule
+       in 34-bit byte arithmetic, and case files at every range end.
+     - ``make b1-formal`` and ``b1-formal-bad``; the touching and
+       smallest-overlap cases of ``tests/cases/b1/overlap.txt``
+   * - E3
+     - A 4096 x 4096 surface has a depth range of exactly 2^32 bytes, so
+       under B1 every pyramid overlaps it, while section 4 of the
+       specification named it as accepted.
+     - minor
+     - The interface specification states B1's rule for a buildable
+       surface, and the B1 plan gives the largest ones.
+     - ``tests/cases/b1/limits.txt``: 4096 x 3928 and 4016 x 4008
+       accepted, 4096 x 3929 rejected
+   * - E4
+     - A patch that also changed ``walk_slot`` whenever the new term is 1
+       would pass the rule proof (the decision is right), the tied-off
+       proof (the term is 0), the netlist proofs (the netlist follows the
+       RTL) and the cone comparison (``walk_slot`` is one of the five).
+     - moderate
+     - The bench's cases put an accepted command behind a rejected one
+       and an overlapping one in the second slot.
+     - ``tests/cases/b1/overlap.txt`` and ``limits.txt``; no proof with
+       the term as a free input (listed as open)
+   * - E5
+     - The netlist chain held the term at 0 and checked only the term's
+       own logic, so a copied cone wired from a wrong register (an
+       overlap rejected in the other slot) would pass every link.
+     - moderate
+     - The chain's third link compares the cones of the term and of all
+       five changed registers' inputs in B1 with those of the
+       synthesized patched netlist, so B1 is seen with the term at 1.
+       The sign-off's equiv and rtl checks compare the whole netlist.
+     - ``make b1-equiv-term``, ``b1-equiv-term-bad``; sign-off equiv and
+       rtl
+   * - E6
+     - The plan gave 4 KB as the smallest overlap of pyramid and depth.
+       A 32 x 192-tile surface (NB = 96) has OFF(7) = 65,600, so with
+       PYR = 0 and DEPTH = 16 the ranges share 64 bytes, and a compare
+       of the pyramid end in pages, rounded down, would accept it.
+     - moderate
+     - The B1 plan, section 2.1, gives 64 bytes at three range ends and
+       4 KB only where the pyramid's start meets the depth end. The RTL
+       compares the depth base with the pyramid end in lines.
+     - smallest-overlap cases of ``overlap.txt``; ``make b1-formal``
+   * - E7
+     - The plan's verification section named no B1 case.
+     - moderate
+     - Section 5.1 of the B1 plan lists them.
+     - ``tests/cases/b1/``
+   * - E8
+     - The interface specification gave no outcome in A0 and B0 for a
+       command whose pyramid overlaps its own depth or metadata range,
+       while its section 6 claims to settle every such meeting.
+     - moderate
+     - Section 6 of the interface specification states that the outcome
+       is undefined in A0 and B0, that the ROP must not send such a
+       command, and that B1 rejects it.
+     - interface specification, section 6
+   * - E9
+     - A single planted closed compare or dropped carry shows that the
+       rule proof can fail, but not that each compare and each carry is
+       bound by it.
+     - minor
+     - The rule proof's bad inputs plant a closed compare and a dropped
+       carry (section 5.2 of the B1 plan).
+     - ``make b1-formal-bad``
+   * - E10
+     - Decap taken out beside the copied cells was not said to return,
+       and the plan did not say whether physical-only cells count in the
+       frozen check or the change share.
+     - minor
+     - Fill and decap both return. Fill, decap and taps count in
+       neither (section 6 of the B1 plan).
+     - sign-off frozen check of run 25: only the two moved logic cells
+       failed it
+   * - E11
+     - The frozen placement check compares places, not masters, so a B0
+       cell resized in place would pass it.
+     - minor
+     - The stage resizes and moves only copied cells and locks every
+       cell of B0 through its fixes, and ``eco/b1_changes.py`` reports
+       resized cells of B0.
+     - ``make b1-changes``
+   * - E12
+     - The plan's timing budget for the new compares was not derived, and
+       a 50 ps later launch conflicts with the balanced tree of section
+       8.4 of the specification.
+     - minor
+     - Section 3 of the B1 plan derives the budget from the clock
+       arrivals measured on B0's layout (prep branch 52.6 ps late at SS).
+       The tree is frozen, so the synthesis period of the patched RTL
+       takes up the difference.
+     - runs 24 and 25: -203 ps at 888.8 ps, +48.4 ps at 500 ps
+   * - E13
+     - Random values cannot confirm that only five registers change: a
+       change that needs rarer values would be missed.
+     - minor
+     - The plan says that the comparison finds, and the netlist proofs
+       decide. A missed register would keep its old cone and fail them.
+     - ``make b1-equiv-chain``
+   * - E14
+     - The cones read the reset synchronizer's output, so their inputs
+       join the root of a net with about 19,000 loads, and the mean place
+       pulls copied cells toward it.
+     - minor
+     - None. The repair buffers the roots that the new loads slow, and
+       timing is met.
+     - run 26: setup +48.4 ps at SS and no transition over 110 ps at the
+       stage's own timing
+   * - E15
+     - The rule and its limits were stated in three documents.
+     - minor
+     - The rule stands in the interface specification only. Section 4 of
+       the specification refers to it, and the B1 plan derives from it.
+     - documents

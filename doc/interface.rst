@@ -122,6 +122,14 @@ A descriptor is rejected when any of its three ranges (plan, section 4) ends
 above 2^32. A rejected descriptor completes with status bit 6 set and issues
 no access.
 
+B1 only: a descriptor is also rejected when its pyramid range overlaps its
+depth range or its metadata range. The ranges are taken as half-open byte
+ranges, so ranges that only touch are accepted, and depth and metadata may
+overlap each other. A descriptor that is both out of range and overlapping
+completes with the same status. Because a pyramid must then lie beside its
+depth range below 2^32, B1 builds a surface only where 16384 NB + OFF(7) is
+at most 2^32: at full width, up to 4096 x 3928 tiles (B1 plan, section 2).
+
 3 Completion status
 ===================
 
@@ -232,6 +240,10 @@ Two commands on one surface          The second command starts its walk only whe
                                      reads may pass the first command's writes still
                                      waiting on B, so the ROP must not send a command
                                      that reads what the previous one writes.
+A command that writes what it reads  In A0 and B0 its depth or metadata reads may pass
+                                     its own pyramid writes still waiting on B, so its
+                                     result is undefined and the ROP must not send it.
+                                     B1 rejects it (section 2).
 Overlapping commands and errors      Each of the two command slots keeps its own error
                                      bits, and every read and write carries its slot.
 Counter clear and increment          Clear wins; the increment of that cycle is lost.

@@ -270,7 +270,8 @@ With the sizes of 2.2, a descriptor is rejected when
 DEPTH * 4096 + 16384 NB > 2^32, META * 64 + 64 ceil(NB / 2) > 2^32 or
 PYR * 4096 + OFF(7) > 2^32. A range that ends exactly at 2^32 is accepted.
 The largest surface, 4096 x 4096 tiles, has NB = 262144 and a depth range of
-exactly 2^32 bytes.
+exactly 2^32 bytes. The B1 stepping also rejects overlapping ranges
+(interface specification, section 2), and builds no surface this large.
 
 5 Units and pipeline
 ====================
