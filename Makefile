@@ -338,6 +338,7 @@ FORCE:
 include checks/checks.mk
 include flow/handoff.mk
 include eco/b0.mk
+include eco/b1.mk
 include fast/fast.mk
 
 # ================================================================
