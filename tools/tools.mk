@@ -39,12 +39,13 @@ EQUIV_PREPARE = python3 tools/equiv_job.py
 EQUIV_CHECK   = $(EQUIV_TOOL) --config
 
 # Passes only where a run ended with a difference found (exit 1 and its
-# verdict): $(EQUIV_MUST_DIFFER) EXIT_CODE LOG
-EQUIV_MUST_DIFFER = sh -c 'if test "$$0" = 1 && grep -q "Verdict: NOT-EQUIVALENT" "$$1"; then \
+# verdict, as a job file's log or the command line prints it):
+# $(EQUIV_MUST_DIFFER) EXIT_CODE LOG
+EQUIV_MUST_DIFFER = sh -c 'if test "$$0" = 1 && grep -Eq "Verdict: NOT-EQUIVALENT|^NOT-EQUIVALENT " "$$1"; then \
                     echo "equivalence: the planted difference was found ($$1)"; else \
                     echo "equivalence: no difference found (exit $$0, $$1)"; exit 1; fi'
 
 # Two netlists of one combinational top, without a job file:
 # $(call EQUIV_NETLISTS,GOLDEN,CANDIDATE,TOP,FOLDER); run in FOLDER, inputs in FOLDER/in
-EQUIV_NETLISTS = cd $(realpath $(4)) && $(EQUIV_TOOL) in/$(notdir $(1)) in/$(notdir $(2)) --top $(3) \
+EQUIV_NETLISTS = cd $$(realpath $(4)) && $(EQUIV_TOOL) in/$(notdir $(1)) in/$(notdir $(2)) --top $(3) \
                  $(addprefix --lib ,$(CELL_LIBS)) --report report.json --log check.log --threads $(THREADS) --wall 1800
