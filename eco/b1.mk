@@ -57,6 +57,9 @@ B1_REGISTERS := u_cmd.entry_reject* u_cmd.walk_slot* u_cmd.walk_start* u_cmd.wal
 
 b1_timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(B1_LOG_DIR)/$(2).time
 
+# The synthesis of the patched copy runs in a make whose RUN is B1's own
+# folder, where the flow's final stage names B1's layout too
+ifneq ($(RUN),$(B1_RUN))
 $(B1_CONES_DIR)/inputs.sha: FORCE | $(B0_DB) b1-synth
 	@mkdir -p $(B1_CONES_DIR)
 	@$(STAMP) $@ $(B0_DB) $(SYNTH_NETLIST) $(B1_SYNTH) $(B0_FUNC_SDC) eco/b1_cones.py eco/b1.tcl flow/libraries.tcl \
@@ -100,6 +103,8 @@ $(B1_DB): $(B1_DIR)/inputs.sha
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(B1_DEF) OUT_PNG=$(B1_PNG) \
 	    openroad -exit -no_splash -threads $(THREADS) flow/layout_image.tcl > $(B1_LOG_DIR)/image.log 2>&1
 	mv $@.tmp $@
+
+endif
 
 b1: $(B1_DB)
 

@@ -95,9 +95,14 @@ def tie_off(path, net):
     text, count = pattern.subn(lambda m: m.group(1) + "eco_term_cut" + m.group(3), text)
     if count != 1:
         raise Refused("%s: the driver pin of %s was found %d times" % (path, net, count))
+    # The new wire is declared ahead of every instance, and the tie cell
+    # goes last
+    first = re.search(r"^\s*wire\b", text, re.M)
+    if not first:
+        raise Refused("%s: no wire declarations" % path)
+    text = text[:first.start()] + "  wire eco_term_cut;\n" + text[first.start():]
     end = text.rfind("endmodule")
-    tie = "  wire eco_term_cut;\n  TIELOx1_ASAP7_75t_R eco_term_tie (.L(%s));\n" % escaped(net)
-    return text[:end] + tie + text[end:]
+    return text[:end] + "  TIELOx1_ASAP7_75t_R eco_term_tie (.L(%s));\n" % escaped(net) + text[end:]
 
 
 def main():
