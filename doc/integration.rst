@@ -302,3 +302,35 @@ From release 1.2 each of the grade's macros is clocked only in the cycles
 that enable it, through a clock gate at its clock pin (specification,
 section 10.5). The block's ports, their timing and its function are
 unchanged.
+
+12 B1 stepping
+==============
+
+B1 is B0 with one more descriptor check: a descriptor whose pyramid range
+overlaps its own depth or metadata range is rejected (interface
+specification, section 2). It has B0's ports, pin orders, outline, power
+grid, clock tree, registers, port budgets and throughput, and its views
+take B0's place without a change to the partition. The table below lists
+what B1 changes for the ROP and its driver.
+
+=========================== ===============================================
+Item                        B1
+=========================== ===============================================
+Self-overlapping command    rejected: status bit 6, bits 5 and 4 at 0, no
+                            access, counted in COMMANDS and ERRORS (A0 and
+                            B0: undefined, must not be sent)
+Touching ranges             accepted, as are depth and metadata ranges
+                            that overlap each other
+Largest surface             16384 NB + OFF(7) at most 2^32: at full width
+                            4096 x 3928 tiles (A0 and B0: 4096 x 4096)
+Status encoding             unchanged; bit 6 does not tell an overlap from
+                            a range that ends above 2^32
+Views                       ``make handoff-b1`` into ``build/handoff/b1/``
+=========================== ===============================================
+
+A driver that places a surface's pyramid inside its own depth or metadata
+allocation must move it before it runs on B1, and a driver that checks
+descriptors before it sends them can take the rule from the interface
+specification. A rejected command takes the 16 steps of its check and
+makes no memory traffic. B1's timing views, parasitics and constraints
+come from its own layout and B0's constraint files (``constraints/b0/``).

@@ -185,3 +185,62 @@ and keep its output, so such a survivor would be equivalent; none was
 drawn. The four-state run after reset and the scan shift through all eight
 chains pass on the grade's final netlist, with the macro gates' test
 enable on ``scan_en``.
+
+4 B1 stepping
+=============
+
+B1 is verified on the patched RTL (A0's with ``eco/b1_rtl.patch``) with a
+copy of the bench and the model that B1's test patches change to the
+overlap rule (B1 plan, section 5.1). The bench copy also gains a run that
+resets the core a set number of cycles, or a set number of depth reads,
+after a command is taken. B1's twelve runs are its two own and ten of the
+released ones:
+
+================ ==============================================================
+Run              Content
+================ ==============================================================
+``overlap``      every range end touching and at its smallest overlap, each
+                 containment, depth and metadata overlapping, ends at 2^32,
+                 out of range and overlapping, the second slot behind a
+                 running command, an accepted command behind a rejected one
+``limits``       4096 x 3928 and 4016 x 4008 tiles accepted (first fills and
+                 64 depth reads, then a core reset), 4096 x 3929 rejected,
+                 core resets in cycles 1, 6 and 12 of a check and in the
+                 second slot
+released         ``workload``, ``plane``, ``raw``, ``edges``, ``conflict``,
+                 ``backpressure``, ``back2back``, ``ring``, ``reset_core``,
+                 ``reset_both``
+================ ==============================================================
+
+``make b1-released-bench`` runs all twelve released runs on the patched
+RTL with B1's bench copy. They pass, and no descriptor of the released
+case files changes its verdict under B1. A0's bench on ``tb/`` passes
+unchanged. All runs together simulate in about 4 s.
+
+The runs reach 99.66% of lines (1453 of 1458) and 99.33% of branches
+(597 of 601). Mutants are drawn in the command unit (the sign-off cannot
+keep the top, ``hzb_sync`` and ``hzb_sram`` out of the draw). The bench
+catches 28 of 30 and 18 of 20 in control logic. Mutant 96, which made the
+queue take a second command only when idle, survived a first version of
+the cases and is caught by the second-slot case of ``limits``, which
+offers its command 40 cycles after the running one. Four survivors remain,
+and no output shows them:
+
+============== ================================================================
+Mutant         Why no output shows it
+============== ================================================================
+11             ``nb_half`` loads at every step instead of step 7; NB no longer
+               changes by then
+90             ``lines6`` loads at every step instead of step 9; likewise
+29             ``pyr_end[22]`` cleared on its hold path; it acts only after
+               step 16, the last that reads ``pyr_end``
+107            ``prep_slot`` toggles in every cycle; the check takes an even
+               number of cycles, so the slot is right whenever it is read
+============== ================================================================
+
+The sign-off's mutant proof did not settle them within its time, so they
+stand as survivors, within the bars. The released bench refuses every B1
+case at load, and RTL copies with a closed compare at the depth end or the
+metadata base, or with the carry of the depth or pyramid end dropped, each
+fail the ``overlap`` run (seen once, by hand, outside the project's
+targets).
