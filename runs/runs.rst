@@ -8,8 +8,11 @@ Ymir-HZB runs
 
 Every figure is at SS (0.63 V, 100 C) with 5% OCV unless marked, and every
 figure that involves a macro rests on its typical-only view with a 10%
-derate, so it is an estimate. Slack is in ps. Area is the cell area without
-taps, fill and macros. Each run has its record in this folder.
+derate, so it is an estimate. Slack is in ps. WNS and hold are the
+sign-off's slack for every run that reached the sign-off's slack check,
+and otherwise the layout tool's own timing at the last stage reached. Area
+is the cell area without taps, fill and macros. Each run has its record in
+this folder.
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +101,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 7
      - ``a64d414``
      - detailed route, fill, whole sign-off
-     - +48.1
+     - +64.2
      - 0
-     - +9.8
+     - +8.7
      - 0
      - 0
      - 79,891 placed
@@ -108,9 +111,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 8 (B0)
      - ``31ed27d``
      - ECO on run 7, reroute, fill, whole sign-off
-     - +48.1
+     - +64.4
      - 0
-     - +4.8 (10 ps)
+     - +3.7 (10 ps)
      - --
      - 0
      - 414 cells added
@@ -118,9 +121,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 9
      - ``ded82c8``
      - release sign-off of A0 (same layout as run 7)
-     - +48.1
+     - +64.2
      - 0
-     - +9.8
+     - +8.7
      - 0
      - 0
      - 79,891 placed
@@ -128,9 +131,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 10 (B0)
      - ``44e2b68``
      - release sign-off of B0 (same layout as run 8)
-     - +48.1
+     - +64.4
      - 0
-     - +4.8 (10 ps)
+     - +3.7 (10 ps)
      - --
      - 0
      - 414 cells added
@@ -168,9 +171,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 14 (fast)
      - ``d5922aa``
      - detailed route, fill, sign-off clocks, slack, electrical
-     - +11.2
+     - +14.4
      - 0
-     - +7.5 (10 ps)
+     - +5.9 (10 ps)
      - 0
      - 0
      - 89,094 with taps
@@ -188,9 +191,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 16 (fast)
      - ``691c5a3``, run 14's layout
      - whole sign-off, recorded
-     - +11.2
+     - +14.4
      - 0
-     - +7.5 (10 ps)
+     - +5.9 (10 ps)
      - 0
      - 0
      - 90,221 placed
@@ -198,9 +201,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 17
      - ``7b50940``
      - release 1.1 sign-off of A0 (same layout as run 7)
-     - +48.1
+     - +64.2
      - 0
-     - +9.8
+     - +8.7
      - 0
      - 0
      - 79,891 placed
@@ -208,9 +211,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 18 (B0)
      - ``0e1be4f``
      - release 1.1 sign-off of B0 (same layout as run 8)
-     - +48.1
+     - +64.4
      - 0
-     - +4.8 (10 ps)
+     - +3.7 (10 ps)
      - --
      - 0
      - 414 cells added
@@ -218,9 +221,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 19 (fast)
      - ``2c47f82``
      - release 1.1 sign-off of the fast grade (same layout as run 14)
-     - +11.2
+     - +14.4
      - 0
-     - +7.5 (10 ps)
+     - +5.9 (10 ps)
      - 0
      - 0
      - 90,221 placed
@@ -238,9 +241,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 21 (fast)
      - ``8cbd288``
      - whole sign-off with gated macros, failed on one slew
-     - +28.7
+     - +40.3
      - 0
-     - +7.4 (10 ps)
+     - +6.5 (10 ps)
      - 0
      - 0
      - 91,278 placed
@@ -248,9 +251,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 22 (fast)
      - ``ef5dc13``
      - whole sign-off with the slew repair, recorded
-     - +28.7
+     - +40.3
      - 0
-     - +7.4 (10 ps)
+     - +6.5 (10 ps)
      - 0
      - 0
      - 91,279 placed
@@ -258,9 +261,9 @@ taps, fill and macros. Each run has its record in this folder.
    * - 23 (fast)
      - ``e91c890``, clean clone
      - release 1.2 sign-off of the fast grade (same layout as run 22)
-     - +28.7
+     - +40.3
      - 0
-     - +7.4 (10 ps)
+     - +6.5 (10 ps)
      - 0
      - 0
      - 91,279 placed
