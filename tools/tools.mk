@@ -49,3 +49,20 @@ EQUIV_MUST_DIFFER = sh -c 'if test "$$0" = 1 && grep -Eq "Verdict: NOT-EQUIVALEN
 # $(call EQUIV_NETLISTS,GOLDEN,CANDIDATE,TOP,FOLDER); run in FOLDER, inputs in FOLDER/in
 EQUIV_NETLISTS = cd $$(realpath $(4)) && $(EQUIV_TOOL) in/$(notdir $(1)) in/$(notdir $(2)) --top $(3) \
                  $(addprefix --lib ,$(CELL_LIBS)) --report report.json --log check.log --threads $(THREADS) --wall 1800
+
+# Reference of one module of the RTL, for a proof of that unit alone:
+# $(call UNIT_REFERENCE,TOP,REFERENCE,FINDINGS) RTL_FILES...
+UNIT_REFERENCE = TMPDIR=/tmp $(SYNTH_TOOL) ref --top $(1) --threads $(THREADS) \
+                 $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -o $(2) --findings $(3)
+
+# One unit's reference against a netlist of it, both after a reset held
+# for one tick of their clock, every other input free:
+# $(call EQUIV_UNIT,TOP,CLOCK,RESET,LEVEL,FOLDER); run in FOLDER, inputs
+# in FOLDER/in: reference.v with its .boxes, netlist.v and the stages
+EQUIV_UNIT = cd $$(realpath $(5)) && printf '%s\n' "input_paths:" \
+    "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+    "liberty_files:" $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"  - '$(lib)'") \
+    "mode: reset" "reset: {$(3): $(4)}" "reset_cycles: 1" "golden_x: free" "coarse_cells: true" \
+    "clock: ['$(2)']" "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1800" \
+    "report_json: report.json" "log_file: check.log" > job.yaml && $(EQUIV_CHECK) job.yaml
