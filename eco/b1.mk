@@ -199,6 +199,7 @@ b1-generated:
 # ================================================================
 b1-changes: $(B1_DB)
 	python3 eco/b1_changes.py --start $(B0_DEF) --final $(B1_DEF) --placed 80305 | tee $(B1_DIR)/reports/changes_b0.rpt
+	python3 eco/b1_picture.py --start $(B0_DEF) --final $(B1_DEF) --lef $(CHECK_LEFS) --out $(B1_DIR)/$(TOP)_b1_marked.png
 
 HANDOFF_B1_LAYOUT  ?= $(B1_DIR)
 HANDOFF_B1_SDCS    ?= $(B0_FUNC_SDC) $(B0_SHIFT_SDC)
@@ -212,9 +213,10 @@ handoff: handoff-b1
 pin-order: pin-order-b1
 
 # B1's own checks: the cones' and the layout's changes, the proofs of
-# section 5 of the B1 plan, scan shift and four-state on the final
-# netlist, pin orders and generated files
-b1-own-checks: b1-rtl b1 b1-changes b1-check b1-equiv-chain b1-equiv-b0-bad b1-equiv-term-bad b1-generated pin-order-b1
+# section 5 of the B1 plan with their bad inputs, scan shift and
+# four-state on the final netlist, pin orders and generated files
+b1-own-checks: b1-rtl b1 b1-changes b1-check b1-equiv-chain b1-equiv-b0-bad b1-equiv-term-bad b1-formal b1-formal-bad \
+               b1-equiv-tied b1-equiv-tied-bad b1-equiv-free b1-equiv-free-bad b1-generated pin-order-b1
 	+$(MAKE) --no-print-directory scan-shift four-state SCAN_NETLIST=$(B1_NETLIST) STATE_NETLIST=$(B1_NETLIST) \
 	    CHECK_DIR=$(B1_RUN)/checks DESIGN_JSON=$(B1_DESIGN)
 
@@ -232,18 +234,20 @@ signoff: signoff-b1
 # ================================================================
 # CI
 # ================================================================
-# Constraints of B1's synthesized netlist by the early sign-off, and the
-# bench, coverage and mutants of the patched RTL
+# Constraints of B1's synthesized netlist by the early sign-off, the
+# bench, coverage and mutants of the patched RTL, and the proofs of the
+# patch that need no layout
 .PHONY: b1-early ci-b1
 b1-early: b1-synth
 	@mkdir -p $(B1_LOG_DIR)
 	@$(call b1_timed,signoff run $(B1_CONFIG) --early $(B1_SYNTH) -D design=$(B1_DESIGN) -D run_b1=$(B1_RUN) \
 	    2>&1 | tee $(B1_LOG_DIR)/early.log,early)
 
-ci-b1: b1-model-test b1-bench b1-released-bench b1-early
+ci-b1: b1-model-test b1-bench b1-released-bench b1-early b1-formal b1-formal-bad b1-equiv-tied b1-equiv-tied-bad \
+       b1-equiv-free b1-equiv-free-bad
 
 ci: ci-b1
 
 # Bench copies and cases, and the proofs of the command unit
-include eco/b1_bench.mk
--include eco/b1_proofs.mk
+include eco/b1_bench.mk eco/b1_free.mk
+include eco/b1_proofs.mk
