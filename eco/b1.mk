@@ -229,7 +229,6 @@ signoff-b1: b1-own-checks
 	signoff run $(B1_CONFIG) --out build/signoff/$(TOP)_b1 -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
 	    -D design=$(B1_DESIGN) -D run_b0=$(B0_RUN) -D run_b1=$(B1_RUN)
 
-signoff: signoff-b1
 
 # ================================================================
 # CI

@@ -268,3 +268,43 @@ this folder.
      - 0
      - 91,279 placed
      - 48.3%
+   * - 24 (B1)
+     - ``8625df6`` with the patched RTL synthesized at 888.8 ps
+     - cone copy, placement and routing on B0's layout; repair stopped
+     - -203.1
+     - --
+     - +4.8 (10 ps)
+     - 0
+     - 0
+     - 226 copied, 33 removed
+     - --
+   * - 25 (B1)
+     - as run 24, synthesized at 500 ps
+     - cone copy, repair, fill; sign-off frozen failed (two cells of B0 moved)
+     - +48.4
+     - 0
+     - +4.8 (10 ps)
+     - 0
+     - 0
+     - 240 copied, 33 removed
+     - --
+   * - 26 (B1)
+     - ``8625df6``, rebuilt unchanged at ``140c343``
+     - cone copy, repair with B0's cells locked, fill, the B1 layout
+     - +30.8
+     - 0
+     - +4.8 (10 ps)
+     - 0
+     - 0
+     - 312 added, 33 removed
+     - 48.7%
+   * - 27 (B1)
+     - ``71d3027``, run 26's layout
+     - whole sign-off of B1, recorded
+     - +39.1
+     - 0
+     - +3.7 (10 ps)
+     - 0
+     - 0
+     - 80,584 placed
+     - 48.7%

@@ -32,6 +32,23 @@ ymir_hzb_b0,setup_slack_ns,0.064368
 ymir_hzb_b0,synth_cells,63655
 ymir_hzb_b0,timed_endpoints,82906
 ymir_hzb_b0,wire_length_um,577239
+ymir_hzb_b1,b1_change_share,0.00429612
+ymir_hzb_b1,bench_cycles,11385
+ymir_hzb_b1,bench_plane_tiles_per_kcycle,993
+ymir_hzb_b1,bench_raw_tiles_per_kcycle,250
+ymir_hzb_b1,cell_area_um2,13288.2
+ymir_hzb_b1,core_area_um2,42578.3
+ymir_hzb_b1,die_area_um2,43856.6
+ymir_hzb_b1,excepted_endpoints,444
+ymir_hzb_b1,exceptions,16
+ymir_hzb_b1,hold_slack_ns,0.003719
+ymir_hzb_b1,max_delays_ns,10.8888
+ymir_hzb_b1,period_ns,0.8888
+ymir_hzb_b1,power_mw,82.0839
+ymir_hzb_b1,setup_slack_ns,0.039135
+ymir_hzb_b1,synth_cells,66458
+ymir_hzb_b1,timed_endpoints,82906
+ymir_hzb_b1,wire_length_um,580816
 ymir_hzb_fast,bench_cycles,11657
 ymir_hzb_fast,bench_plane_tiles_per_kcycle,993
 ymir_hzb_fast,bench_raw_tiles_per_kcycle,250
