@@ -101,7 +101,6 @@ signoff-fast: fast-own-checks
 	signoff run $(FAST_CONFIG) --out build/signoff/$(TOP)_fast -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
 	    -D design=$(FAST_DESIGN) -D run=$(FAST_RUN)
 
-signoff: signoff-fast
 
 # Bench, coverage and mutants of the grade's RTL, and its flow through
 # global placement with the early sign-off
