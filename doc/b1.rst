@@ -116,7 +116,8 @@ the design's period, the patched RTL held a ripple compare, with the
 next-state logic 21 gates deep, and run 24 missed setup by 203 ps at SS.
 Synthesis of the patched RTL therefore times it at 500 ps, which gives 15
 gate levels on the deepest of the five cones and +48.4 ps of slack at SS
-after the ECO (run 25). Only the changed registers' cones of that netlist
+after the ECO (run 25). B1's sign-off (run 27) reads +39.1 ps at SS, on a
+path outside the changed cones. Only the changed registers' cones of that netlist
 reach the layout (section 4).
 
 4 ECO stage
@@ -212,13 +213,27 @@ the draw.
 
 Three kinds of proof cover the change.
 
-1. Rule. A formal proof on the command unit shows that it rejects exactly
-   when a range ends above 2^32 or a half-open overlap holds, with the
-   rule written in 34-bit byte arithmetic from section 2. It must fail on
-   a planted closed compare and on a dropped carry of a range end.
+1. Rule. A formal proof on the command unit (``make b1-formal``, smtbmc
+   with z3) shows that its decision step rejects exactly when a range
+   ends above 2^32 or a half-open overlap holds, with the rule written in
+   34-bit byte arithmetic from section 2. Every register of the unit
+   starts free at the last preparation step, so the proof covers every
+   value of the bases and range ends that the decision reads. It fails on
+   a planted closed compare (pyramid base against the depth end) and on a
+   dropped carry (bit 26 of the metadata end) (``make b1-formal-bad``).
+   That the unit's registers hold the specification's range ends is the
+   released logic, which B1 leaves as it is (proof 2). A longer proof
+   from the descriptor's fields through the multiplier and the sums, for
+   two descriptors of a run from reset (``make b1-formal-chain``), has not
+   yet passed on z3.
 2. Nothing else. The patched RTL with ``range_overlap`` tied to 0 is
    proved equal to the released RTL by the equivalence tool, and the
-   patched RTL itself must differ from it.
+   patched RTL itself must differ from it (``make b1-equiv-tied``). The
+   patched command unit with ``range_overlap`` taken from a free input is
+   also proved equal to the released unit with that input ORed into its
+   rejection term, so that nothing else changes when the term is 1
+   (``make b1-equiv-free``). A copy whose term also marks the other slot
+   rejected must differ.
 3. Netlist. The sign-off's equiv and rtl checks compare B1's final
    netlist with the synthesized patched netlist and with the patched RTL,
    register by register. The project's own direct proof of B0's final

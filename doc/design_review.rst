@@ -468,10 +468,12 @@ with their fixes.
        proof (the term is 0), the netlist proofs (the netlist follows the
        RTL) and the cone comparison (``walk_slot`` is one of the five).
      - moderate
-     - The bench's cases put an accepted command behind a rejected one
-       and an overlapping one in the second slot.
-     - ``tests/cases/b1/overlap.txt`` and ``limits.txt``; no proof with
-       the term as a free input (listed as open)
+     - The patched command unit with the term as a free input is proved
+       equal to the released unit with that input ORed into its
+       rejection term. The bench's cases also put an accepted command
+       behind a rejected one and an overlapping one in the second slot.
+     - ``make b1-equiv-free`` and ``b1-equiv-free-bad`` (the term also
+       marks the other slot rejected: found different)
    * - E5
      - The netlist chain held the term at 0 and checked only the term's
        own logic, so a copied cone wired from a wrong register (an
@@ -512,9 +514,10 @@ with their fixes.
        rule proof can fail, but not that each compare and each carry is
        bound by it.
      - minor
-     - The rule proof's bad inputs plant a closed compare and a dropped
-       carry (section 5.2 of the B1 plan).
-     - ``make b1-formal-bad``
+     - None beyond two: the rule proof's bad inputs plant a closed compare
+       at the depth end and a dropped carry of the metadata end. The
+       bench's smallest-overlap and touching cases reach every end.
+     - ``make b1-formal-bad``; ``overlap.txt``
    * - E10
      - Decap taken out beside the copied cells was not said to return,
        and the plan did not say whether physical-only cells count in the
@@ -556,8 +559,8 @@ with their fixes.
      - minor
      - None. The repair buffers the roots that the new loads slow, and
        timing is met.
-     - run 26: setup +48.4 ps at SS and no transition over 110 ps at the
-       stage's own timing
+     - run 27: sign-off setup +39.1 ps at SS and no transition over
+       110 ps
    * - E15
      - The rule and its limits were stated in three documents.
      - minor
