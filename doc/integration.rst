@@ -109,16 +109,18 @@ descriptor bit order.
 ================
 
 The views of each level are built from its final layout by ``make
-handoff`` into ``build/handoff/a0/``, ``build/handoff/b0/`` and
-``build/handoff/fast/`` and are never committed (``make handoff-a0`` builds
-A0 alone). Each corner's timing model and parasitics are written in a
-router session of their own, so that no view carries another corner's
-delays. Release 1.2 is A0 as signed off in run 17 (commit ``7b50940``), B0
-as signed off in run 18 (commit ``0e1be4f``) and the fast grade as signed
-off in run 22 (commit ``ef5dc13``) and rebuilt byte for byte by the
-release run 23 (commit ``e91c890``) A0's and B0's final layouts equal those of release 1.0
-byte for byte, and later commits rebuild all three unchanged, so ``make
-handoff`` gives the released views. The files are listed below.
+handoff`` into ``build/handoff/a0/``, ``build/handoff/b0/``,
+``build/handoff/b1/`` and ``build/handoff/fast/`` and are never committed
+(``make handoff-a0`` builds A0 alone). Each corner's timing model and
+parasitics are written in a router session of their own, so that no view
+carries another corner's delays. Release 1.3 is A0 as signed off in run
+17 (commit ``7b50940``), B0 as signed off in run 18 (commit ``0e1be4f``),
+the fast grade as signed off in run 22 (commit ``ef5dc13``) and rebuilt
+byte for byte by the release run 23 (commit ``e91c890``), and B1 as
+signed off in run 27 (commit ``71d3027``). A0's and B0's final layouts
+equal those of release 1.0 byte for byte, and later commits rebuild all
+four unchanged, so ``make handoff`` gives the released views. The files
+are listed below.
 
 =================== ====================================================
 View                File
@@ -138,10 +140,10 @@ Sign-off reports    ``reports/timing.rpt``, ``reports/ir.rpt``,
 =================== ====================================================
 
 The sign-off reports are written from the level's whole sign-off run
-(``build/signoff/ymir_hzb``, ``build/signoff/ymir_hzb_b0`` and
-``build/signoff/ymir_hzb_fast``, or the folder that
-``HANDOFF_A0_SIGNOFF``, ``HANDOFF_B0_SIGNOFF`` or ``HANDOFF_FAST_SIGNOFF``
-names), and make refuses a folder that holds no whole run that passed. The
+(``build/signoff/ymir_hzb``, ``build/signoff/ymir_hzb_b0``,
+``build/signoff/ymir_hzb_b1`` and ``build/signoff/ymir_hzb_fast``, or the
+folder that ``HANDOFF_A0_SIGNOFF``, ``HANDOFF_B0_SIGNOFF``,
+``HANDOFF_B1_SIGNOFF`` or ``HANDOFF_FAST_SIGNOFF`` names), and make refuses a folder that holds no whole run that passed. The
 timing report lists setup, hold and the other timing checks by mode and
 corner, with port skew and clock-pin slew. The IR-drop report gives the
 worst drop of each rail. The power report gives the workload power with
