@@ -219,8 +219,8 @@ Three kinds of proof cover the change.
    34-bit byte arithmetic from section 2. Every register of the unit
    starts free at the last preparation step, so the proof covers every
    value of the bases and range ends that the decision reads. It fails on
-   a planted closed compare (pyramid base against the depth end) and on a
-   dropped carry (bit 26 of the metadata end) (``make b1-formal-bad``).
+   each of the four compares planted closed and on each of the three
+   range ends with its carry dropped (``make b1-formal-bad``).
    That the unit's registers hold the specification's range ends is the
    released logic, which B1 leaves as it is (proof 2). A longer proof
    from the descriptor's fields through the multiplier and the sums, for

@@ -514,10 +514,10 @@ with their fixes.
        rule proof can fail, but not that each compare and each carry is
        bound by it.
      - minor
-     - None beyond two: the rule proof's bad inputs plant a closed compare
-       at the depth end and a dropped carry of the metadata end. The
-       bench's smallest-overlap and touching cases reach every end.
-     - ``make b1-formal-bad``; ``overlap.txt``
+     - The rule proof's bad inputs plant each of the four closed compares
+       and each of the three dropped carries (depth, metadata and
+       pyramid ends), and the proof must fail on every one.
+     - ``make b1-formal-bad``: seven of seven fail ``rule_reject``
    * - E10
      - Decap taken out beside the copied cells was not said to return,
        and the plan did not say whether physical-only cells count in the

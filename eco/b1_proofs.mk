@@ -9,7 +9,8 @@ B1_UNTIED_DIR := $(B1_RUN)/equiv_tied_bad
 B1_PROOF_THREADS := 4
 B1_FORMAL_TASKS  := rule
 B1_CHAIN_TASKS   := multiply products decision cover
-B1_BAD_PATCHES   := b1_closed_compare b1_dropped_carry
+B1_BAD_PATCHES   := b1_closed_compare b1_closed_depth_base b1_closed_pyr_meta b1_closed_meta_base \
+                    b1_dropped_carry b1_dropped_carry_depth b1_dropped_carry_pyr
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 B1_RELEASED_FILES := $(call design_files,design.json)
