@@ -308,3 +308,13 @@ this folder.
      - 0
      - 80,584 placed
      - 48.7%
+   * - 28 (release)
+     - ``5c173d2``, clean clone
+     - rebuild of A0, B0, B1; B1's release sign-off failed (no bench copy)
+     - +39.1
+     - 0
+     - +3.7 (10 ps)
+     - 0
+     - 0
+     - 80,584 placed (B1)
+     - 48.7%
