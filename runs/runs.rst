@@ -318,3 +318,33 @@ this folder.
      - 0
      - 80,584 placed (B1)
      - 48.7%
+   * - 29 (B1)
+     - ``a108ce4``, clean clone
+     - release 1.3 sign-off of B1 (same layout as run 26)
+     - +39.1
+     - 0
+     - +3.7 (10 ps)
+     - 0
+     - 0
+     - 80,584 placed
+     - 48.7%
+   * - 29 (A0)
+     - ``a108ce4``, clean clone
+     - release 1.3 sign-off of A0 (same layout as run 7)
+     - +64.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 79,891 placed
+     - 46.2%
+   * - 29 (B0)
+     - ``a108ce4``, clean clone
+     - release 1.3 sign-off of B0 (same layout as run 8)
+     - +64.4
+     - 0
+     - +3.7 (10 ps)
+     - 0
+     - 0
+     - 414 cells added
+     - 46.2%
