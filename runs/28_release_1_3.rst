@@ -2,9 +2,9 @@
 .. 28_release_1_3.rst  Release 1.3: all four levels from one clone
 .. ----------------------------------------------------------------
 
-==========================================================
+============================================================
 Runs 28 and 29: release 1.3 of A0, B0, B1 and the fast grade
-==========================================================
+============================================================
 
 A release run is ``make signoff SIGNOFF_FLAGS=--release`` in one clean
 clone of the release commit, placed beside the project's folder so that
