@@ -68,7 +68,13 @@ TAP_DISTANCE := 25
 TRUNK_WIDTH   ?=
 TRUNK_SPACING ?=
 
-export TOP THREADS PLATFORM_DIR CLOCK_FLAVOR TRUNK_WIDTH TRUNK_SPACING CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
+# Outline of the level (flow/floorplan.py), the placer's density target
+# and whether spare-cell clusters are placed
+OUTLINE       ?= a0
+PLACE_DENSITY ?= 0.55
+SPARES        ?= 0
+
+export TOP THREADS PLATFORM_DIR CLOCK_FLAVOR TRUNK_WIDTH TRUNK_SPACING PLACE_DENSITY SPARES CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SITE TAP_CELL TAP_DISTANCE
 
 # ================================================================
 # Stages
@@ -122,12 +128,12 @@ synth: $(SYNTH_NETLIST)
 $(FP_DIR)/inputs.sha: FORCE | $(SYNTH_NETLIST)
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
 	    flow/libraries.tcl flow/check_macros.tcl tools/tools.mk -- $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    $(SITE) $(TAP_CELL) $(TAP_DISTANCE)
+	    $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(OUTLINE)
 
 $(FP_DB): $(FP_DIR)/inputs.sha
 	@mkdir -p $(FP_DIR)/reports $(LOG_DIR)
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    --out $(FP_DIR)/plan.tcl
+	    --outline $(OUTLINE) --out $(FP_DIR)/plan.tcl
 	@$(call timed,NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) FRAGMENT=$(FP_DIR)/plan.tcl REPORTS=$(FP_DIR)/reports \
 	    OUT_DB=$@.tmp OUT_DEF=$(FP_DIR)/$(TOP).def $(PLACE_AND_ROUTE) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log,floorplan)
 	python3 tools/check_log.py layout $(LOG_DIR)/floorplan.log
@@ -138,7 +144,8 @@ floorplan: $(FP_DB)
 # ---------------- placement
 $(PLACE_DIR)/inputs.sha: FORCE | $(FP_DB)
 	@$(STAMP) $@ $(FP_DB) $(FUNC_SDC) flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/libraries.tcl \
-	    flow/check_macros.tcl flow/check_constraints.tcl tools/tools.mk
+	    flow/check_macros.tcl flow/check_constraints.tcl tools/tools.mk $(if $(filter 1,$(SPARES)),flow/spares.tcl) \
+	    -- $(PLACE_DENSITY) $(SPARES)
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha
 	@mkdir -p $(PLACE_DIR)/reports $(LOG_DIR)
@@ -209,18 +216,19 @@ final: $(FINAL_DB)
 # Placed design against the floorplan and scan targets
 # Every flavour's LEF, so that the check sizes a cell of any threshold voltage
 CHECK_LEFS := $(TECH_LEF) $(foreach f,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(f)_1x_220121a.lef) $(MACRO_LEFS)
+CHECK_FLOORPLAN_FLAGS ?=
 
 check-floorplan: $(PLACE_DB)
-	python3 flow/check_floorplan.py --def $(PLACE_DEF) --lef $(CHECK_LEFS)
+	python3 flow/check_floorplan.py --def $(PLACE_DEF) --lef $(CHECK_LEFS) $(CHECK_FLOORPLAN_FLAGS)
 
 # The same check must fail on a damaged copy of the placed design
 check-floorplan-bad: $(PLACE_DB)
 	@mkdir -p $(RUN)/tests
-	python3 tests/cases/bad_floorplan.py $(PLACE_DEF) $(RUN)/tests/bad.def
-	@if python3 flow/check_floorplan.py --def $(RUN)/tests/bad.def --lef $(CHECK_LEFS) \
+	python3 tests/cases/bad_floorplan.py $(filter --spares,$(CHECK_FLOORPLAN_FLAGS)) $(PLACE_DEF) $(RUN)/tests/bad.def
+	@if python3 flow/check_floorplan.py --def $(RUN)/tests/bad.def --lef $(CHECK_LEFS) $(CHECK_FLOORPLAN_FLAGS) \
 	        > $(RUN)/tests/bad.log 2>&1; then \
 	    echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi
-	python3 tests/cases/bad_floorplan.py --expect $(RUN)/tests/bad.log
+	python3 tests/cases/bad_floorplan.py $(filter --spares,$(CHECK_FLOORPLAN_FLAGS)) --expect $(RUN)/tests/bad.log
 
 # The flow's own checks must fail on a damaged design and on bad constraints
 check-flow-bad: $(PLACE_DB)
@@ -240,7 +248,10 @@ eco-slew-bad: $(ROUTE_DB)
 	@grep -q 'refused as it must' $(RUN)/tests/bad_eco_slew.log
 
 # Spread of the port registers around the mean clock arrival, and insertion delay
-SKEW_REPORT := $(CTS_DIR)/reports/port_skew.rpt
+# Insertion budget at SS in ps: A0's plan derives 340, D0's 303
+SKEW_REPORT      := $(CTS_DIR)/reports/port_skew.rpt
+INSERTION_BUDGET ?= 340
+export INSERTION_BUDGET
 port-skew: $(CTS_DB)
 	IN_DB=$(CTS_DB) SDC=$(FUNC_SDC) SKEW_REPORT=$(SKEW_REPORT) $(PLACE_AND_ROUTE) flow/port_skew.tcl \
 	    2>&1 | tee $(LOG_DIR)/port_skew.log

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------
 # check_floorplan.py  Placed design against floorplan and scan targets
 # ----------------------------------------------------------------
-"""Usage: check_floorplan.py --def PLACED.def --lef FILE...
+"""Usage: check_floorplan.py --def PLACED.def --lef FILE... [--outline LEVEL] [--spares]
 
 Exits 1 on a fault and 2 where the inputs can't be read.
 """
@@ -25,6 +25,14 @@ ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
 PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}      # buffers, inverters, clock gates
 RESET_STAGE = re.compile(r"^u_(core|ring)_rst\.")
 SLVT_SHARE = 0.25
+
+# Spare cells: about 1% of the placed cells, every standard cell within
+# reach of a cluster's centre, and every kind in every cluster
+SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_SHARE = (0.0075, 0.015)
+SPARE_REACH = 25.0
+SPARE_KINDS = ["INV", "BUF", "NAND2", "NOR2", "AOI21", "OAI21", "AO22|AOI22", "XOR2", "SDFH"]
+OUTPUT_PINS = {"Y", "QN", "L", "H"}
 
 
 class Design:
@@ -393,6 +401,87 @@ def check_chains(design, faults):
     return "%d scan chains hold %d of %d scan flops" % (CHAINS, len(seen), len(flops))
 
 
+def check_spares(design, sizes, faults):
+    clusters = {}
+    for name, (master, place) in design.components.items():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(name)
+    cells = [name for name, (master, _) in design.components.items()
+             if not master.startswith("fakeram") and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
+    spares = sum(len(names) for names in clusters.values())
+    share = spares / len(cells)
+    line = "%d spare cells in %d clusters, %.2f%% of %d placed cells" % (spares, len(clusters), 100 * share, len(cells))
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        faults.append("%s, planned %.2f%% to %.2f%%" % (line, 100 * SPARE_SHARE[0], 100 * SPARE_SHARE[1]))
+    if not clusters:
+        return line
+
+    # Pins of every spare cell and the tie cell of each cluster
+    pins_of = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            pins_of.setdefault(inst, {})[pin] = net
+    drivers = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if pin in OUTPUT_PINS:
+                drivers[net] = inst
+
+    centres = {}
+    ring_flops = core_flops = 0
+    for cluster, names in sorted(clusters.items()):
+        masters = {name: design.components[name][0] for name in names}
+        ties = [name for name, master in masters.items() if master.startswith("TIE")]
+        if len(ties) != 1:
+            faults.append("spare cluster %d has %d tie cells" % (cluster, len(ties)))
+            continue
+        tie_net = pins_of.get(ties[0], {}).get("L") or pins_of.get(ties[0], {}).get("H")
+        for kind in SPARE_KINDS:
+            if not any(re.match(r"^(%s)x" % kind, master) for master in masters.values()):
+                faults.append("spare cluster %d has no %s" % (cluster, kind.replace("|", " or ")))
+        for name, master in sorted(masters.items()):
+            if name in ties:
+                continue
+            pins = pins_of.get(name, {})
+            if master.startswith("SDFH"):
+                if pins.get("D") != tie_net or tie_net is None:
+                    faults.append("spare flop %s has its D off the tie net" % name)
+                if "_ring_" in name:
+                    ring_flops += 1
+                else:
+                    core_flops += 1
+                continue
+            driven = sorted(pin for pin in pins if pin in OUTPUT_PINS)
+            if driven:
+                faults.append("spare gate %s drives a net from %s" % (name, " ".join(driven)))
+            untied = sorted(pin for pin, net in pins.items() if pin not in OUTPUT_PINS and net != tie_net)
+            if untied or not pins:
+                faults.append("spare gate %s has inputs off the tie net: %s" % (name, " ".join(untied) or "all"))
+        placed = [footprint(design, sizes, name) for name in names if design.components[name][1]]
+        if placed:
+            centres[cluster] = (sum(b[0] + b[2] for b in placed) / (2 * len(placed)),
+                                sum(b[1] + b[3] for b in placed) / (2 * len(placed)))
+    if not core_flops or not ring_flops:
+        faults.append("spare flops: %d of the core clock and %d of the ring clock, planned some of each"
+                      % (core_flops, ring_flops))
+
+    # Reach of the nearest cluster from every standard cell
+    farthest, far_cell = 0.0, None
+    for name in cells:
+        if SPARE.match(name) or design.components[name][1] is None:
+            continue
+        x0, y0, x1, y1 = footprint(design, sizes, name)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values()) if centres else 1e9
+        if nearest > farthest:
+            farthest, far_cell = nearest, name
+    if farthest > SPARE_REACH:
+        faults.append("cell %s lies %.1f um from the nearest spare cluster, at most %.0f" % (far_cell, farthest, SPARE_REACH))
+    return "%s; %d core and %d ring spare flops; farthest cell %.1f um from a cluster" % (
+        line, core_flops, ring_flops, farthest)
+
+
 def check_flavors(design, faults):
     cells = [master for master, _ in design.components.values()
              if not master.startswith("fakeram") and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
@@ -408,7 +497,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--outline", default="a0", choices=sorted(plan.OUTLINES))
+    parser.add_argument("--spares", action="store_true", help="hold the spare-cell clusters to their plan")
     args = parser.parse_args()
+    plan.use_outline(args.outline)
     try:
         sizes, pins = read_lef(args.lef)
         design = read_def(args.def_file)
@@ -429,6 +521,8 @@ def main():
             check_chains(design, faults),
             check_flavors(design, faults),
         ]
+        if args.spares:
+            summaries.append(check_spares(design, sizes, faults))
     except (KeyError, ValueError, IndexError, TypeError, ZeroDivisionError) as error:
         print("check_floorplan.py: a check could not run: %r" % error)
         sys.exit(2)

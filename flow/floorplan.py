@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------
 """Writes the Tcl fragment that the floorplan stage sources.
 
-Usage: floorplan.py --netlist NET.v --lef FILE... --out FRAGMENT.tcl
+Usage: floorplan.py --netlist NET.v --lef FILE... --out FRAGMENT.tcl [--outline LEVEL]
 """
 
 import argparse
@@ -24,24 +24,43 @@ TRACKS = {                      # layer: (direction, offset, pitch)
 }
 
 # ================================================================
-# Outline
+# Outlines
 # ================================================================
-# Sized from the first synthesis of the real RTL (EVAL_LANES = 1):
+# Every level has the same height: the line banks stand upright and are
+# 84 um tall, so the core is 312 rows. The width follows the level's
+# utilization target, counted over the core (cells, taps, spares, macros).
+#
+# A0: sized from the first synthesis of the real RTL (EVAL_LANES = 1):
 # 9,741 um2 of cells, 1,397 um2 more once the 19,160 flops are scan
 # flops, about 190 um2 of taps, and 7,269 um2 of macros (LEF outlines).
-# At 47% that needs 39,570 um2. The line banks stand upright and are
-# 84 um tall, so the strip is 312 rows high, and at 6:1 it is 505 x 84 um
-# (9360 sites by 312 rows, 42,578 um2). The placed design measured
-# 19,650 um2, 46% of it.
-UTILIZATION = 0.47
-UTILIZATION_TOLERANCE = 0.04
-CORE_SITES = 9360
+# At 47% that needs 39,570 um2, and at 6:1 the core is 505 x 84 um (9360
+# sites, 42,578 um2). The placed design measured 19,650 um2, 46% of it.
+#
+# D0: the derivative's shorter strip. A0's placed 19,650 um2 plus about
+# 1% of spare cells at 60% is about 394 um of core (7294 sites, 33,181
+# um2), and the die, 396.0 x 86.4 um, is 34,218 um2.
+OUTLINES = {                    # level: (core sites, utilization, tolerance)
+    "a0": (9360, 0.47, 0.04),
+    "d0": (7294, 0.60, 0.03),
+}
 CORE_ROWS = 312
 CORE_MARGIN = 1.08              # die edge to core, four rows
-CORE_WIDTH = round(CORE_SITES * SITE_WIDTH, 3)
 CORE_HEIGHT = round(CORE_ROWS * ROW_HEIGHT, 3)
-DIE_WIDTH = round(CORE_WIDTH + 2 * CORE_MARGIN, 3)
 DIE_HEIGHT = round(CORE_HEIGHT + 2 * CORE_MARGIN, 3)
+
+
+def use_outline(level):
+    """Set the module's outline figures to those of a level."""
+    global OUTLINE, CORE_SITES, UTILIZATION, UTILIZATION_TOLERANCE, CORE_WIDTH, DIE_WIDTH
+    if level not in OUTLINES:
+        sys.exit("floorplan.py: no outline %s" % level)
+    OUTLINE = level
+    CORE_SITES, UTILIZATION, UTILIZATION_TOLERANCE = OUTLINES[level]
+    CORE_WIDTH = round(CORE_SITES * SITE_WIDTH, 3)
+    DIE_WIDTH = round(CORE_WIDTH + 2 * CORE_MARGIN, 3)
+
+
+use_outline("a0")
 
 # ================================================================
 # Macros
@@ -329,7 +348,9 @@ def main():
     parser.add_argument("--top", default="ymir_hzb")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--outline", default="a0", choices=sorted(OUTLINES))
     args = parser.parse_args()
+    use_outline(args.outline)
 
     sizes = read_lef_sizes(args.lef)
     ports = read_ports(args.netlist, args.top)

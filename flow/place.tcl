@@ -13,8 +13,9 @@ set block [ord::get_db_block]
 # Global placement
 # ================================================================
 # A moderate density and one free site beside every flop leave room for
-# the hold buffers that later steps add next to them
-set place_density 0.55
+# the hold buffers that later steps add next to them. The level sets the
+# density (0.55 in A0's strip).
+set place_density $::env(PLACE_DENSITY)
 set flop_masters {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -163,6 +164,13 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 
 dict for {name inst} $anchored {
     $inst setPlacementStatus PLACED
+}
+
+# ================================================================
+# Spare cells
+# ================================================================
+if {$::env(SPARES)} {
+    source flow/spares.tcl
 }
 
 # ================================================================

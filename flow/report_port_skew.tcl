@@ -11,7 +11,7 @@
 source flow/port_registers.tcl
 
 set port_window      30.0
-set insertion_budget 340.0
+set insertion_budget $::env(INSERTION_BUDGET)
 set clock_pin_slew   110.0
 set skew_report      $::env(SKEW_REPORT)
 set block            [ord::get_db_block]

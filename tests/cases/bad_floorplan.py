@@ -2,12 +2,13 @@
 # ----------------------------------------------------------------
 # bad_floorplan.py  Damaged placed DEF for the floorplan check
 # ----------------------------------------------------------------
-"""Usage: bad_floorplan.py GOOD.def BAD.def
-          bad_floorplan.py --expect CHECK.log
+"""Usage: bad_floorplan.py [--spares] GOOD.def BAD.def
+          bad_floorplan.py [--spares] --expect CHECK.log
 
 The first form copies a placed DEF with one fault of each kind that
-flow/check_floorplan.py must find. The second fails unless the check's
-log names every one of them.
+flow/check_floorplan.py must find, and with --spares the faults of the
+spare-cell clusters too. The second fails unless the check's log names
+every one of them.
 """
 
 import re
@@ -26,6 +27,12 @@ EXPECTED = {
     "macro out of the plan": "macro spare_bank is not in the plan",
     "plain flop": "1 flops off the scan chains",
     "SLVT share": "SLVT .* at most 25%",
+}
+SPARE_FAULTS = {
+    "spare cluster taken out": "lies .* um from the nearest spare cluster",
+    "spare gate input off its tie": "spare gate spare_\\d+_nand2x1_0 has inputs off the tie net: A",
+    "spare gate output in use": "spare gate spare_\\d+_invx2_0 drives a net from Y",
+    "no ring spare flop": "spare flops: .* 0 of the ring clock",
 }
 
 
@@ -80,18 +87,54 @@ def damage(text):
     return text
 
 
+def damage_spares(text):
+    # The cluster nearest the middle of the south row taken out
+    die = [int(v) for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    centres = {}
+    for cluster, x, y in re.findall(r"- spare_(\d+)_\S+ \S+ \+ PLACED \( (\d+) (\d+) \)", text):
+        centres.setdefault(cluster, []).append((int(x), int(y)))
+    assert centres, "no spare cells"
+    lowest = min(sum(y for _, y in points) / len(points) for points in centres.values())
+    south = [c for c, points in centres.items() if sum(y for _, y in points) / len(points) < lowest + 2000]
+    middle = min(south, key=lambda c: abs(sum(x for x, _ in centres[c]) / len(centres[c]) - die[2] / 2))
+    text, count = re.subn(r"    - spare_%s_\S+ [^;]*;\n" % middle, "", text)
+    assert count > 10, "cluster %s not removed" % middle
+
+    # Input A of a NAND2 moved from its tie net to a net of its own, and
+    # an inverter's output put on that net
+    gate = next((m for m in re.finditer(r"\( (spare_(\d+)_nand2x1_0) A \)", text) if m.group(2) != middle), None)
+    assert gate, "no spare NAND2"
+    text = text.replace(" ( %s A )" % gate.group(1), "", 1)
+    inverter = "spare_%s_invx2_0" % gate.group(2)
+    text = text.replace("END NETS", "    - spare_fault_net ( %s A ) ( %s Y ) ;\nEND NETS" % (gate.group(1), inverter), 1)
+
+    # Every ring spare flop renamed as a core one
+    text, count = re.subn(r"_ring_flop_", "_core_flop_9", text)
+    assert count > 0, "no ring spare flop"
+    return text
+
+
 def main():
-    if len(sys.argv) == 3 and sys.argv[1] == "--expect":
-        log = open(sys.argv[2]).read()
-        missing = [fault for fault, words in EXPECTED.items() if not re.search(r"FAULT .*%s" % words, log)]
+    args = sys.argv[1:]
+    spares = "--spares" in args
+    if spares:
+        args.remove("--spares")
+    expected = dict(EXPECTED, **SPARE_FAULTS) if spares else EXPECTED
+    if len(args) == 2 and args[0] == "--expect":
+        log = open(args[1]).read()
+        missing = [fault for fault, words in expected.items() if not re.search(r"FAULT .*%s" % words, log)]
         for fault in missing:
             print("bad_floorplan.py: the check missed the %s" % fault)
         if missing or "FAULT" not in log:
             sys.exit(1)
-        print("bad_floorplan.py: the check found all %d planted faults" % len(EXPECTED))
-    elif len(sys.argv) == 3:
-        with open(sys.argv[1]) as good, open(sys.argv[2], "w") as bad:
-            bad.write(damage(good.read()))
+        print("bad_floorplan.py: the check found all %d planted faults" % len(expected))
+    elif len(args) == 2:
+        with open(args[0]) as good:
+            text = damage(good.read())
+        if spares:
+            text = damage_spares(text)
+        with open(args[1], "w") as bad:
+            bad.write(text)
     else:
         sys.exit(__doc__)
 
