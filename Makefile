@@ -350,6 +350,7 @@ include checks/checks.mk
 include flow/handoff.mk
 include eco/b0.mk
 include eco/b1.mk
+include d0/d0.mk
 include fast/fast.mk
 
 # ================================================================
@@ -394,6 +395,6 @@ signoff-b0: b0 b0-check b0-equiv-chain b0-equiv-chain-bad b0-generated pin-order
 	signoff run signoff/$(TOP)_b0.toml --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
 	    -D design=$(DESIGN_JSON) -D run=$(RUN) -D run_b0=$(B0_RUN)
 
-# Every level, one whole sign-off at a time, B1 first since it is the
-# newest and needs B0's layout only
-signoff: signoff-b1 signoff-a0 signoff-b0 signoff-fast
+# Every level, one whole sign-off at a time: B1 first, since it needs
+# B0's layout only, and D0, which builds from its own RTL copy, last
+signoff: signoff-b1 signoff-a0 signoff-b0 signoff-fast signoff-d0
