@@ -17,7 +17,7 @@ D0_SIGNOFF := build/signoff/$(TOP)_d0
 # fill about 53% of the area between the macros, against 37% in A0.
 D0_VARS := RUN=$(D0_RUN) DESIGN_JSON=$(B1_DESIGN) SIGNOFF_CONFIG=$(D0_CONFIG) \
            FUNC_SDC=$(word 1,$(D0_SDCS)) SHIFT_SDC=$(word 2,$(D0_SDCS)) CI_OUT=build/signoff-ci-d0 \
-           SIGNOFF_OUT=$(D0_SIGNOFF) POWER_LIMITS=signoff/$(TOP)_d0.limits.toml \
+           SIGNOFF_OUT=$(D0_SIGNOFF) POWER_LIMITS=signoff/$(TOP)_d0.limits.toml SPLIT_SPEF=$(D0_SIGNOFF)/parasitics/SS.spef \
            OUTLINE=d0 SPARES=1 PLACE_DENSITY=0.65 CHECK_FLOORPLAN_FLAGS="--outline d0 --spares" INSERTION_BUDGET=303
 
 D0_TARGETS := synth floorplan place cts route final equiv equiv-final early check-floorplan check-floorplan-bad \
@@ -38,6 +38,22 @@ D0_SPARE_MAP := $(D0_RUN)/final/spare_map.csv
 
 d0-spare-map: d0-final
 	python3 flow/spare_map.py --def $(D0_RUN)/final/$(TOP).def --out $(D0_SPARE_MAP)
+
+# The map must refuse a signal wire on M1 and an untied spare input
+D0_BAD_MAP := m1 untied
+
+.PHONY: d0-spare-map-bad
+d0-spare-map-bad: d0-final
+	@mkdir -p $(D0_RUN)/tests
+	@for fault in $(D0_BAD_MAP); do \
+	    bad=$(D0_RUN)/tests/bad_map_$$fault; \
+	    python3 tests/cases/bad_spare_map.py $$fault $(D0_RUN)/final/$(TOP).def $$bad.def; \
+	    if python3 flow/spare_map.py --def $$bad.def --out $$bad.csv > $$bad.log 2>&1; then \
+	        echo "d0-spare-map-bad: the map passed a layout with the $$fault fault"; exit 1; fi; \
+	    cat $$bad.log; \
+	    python3 tests/cases/bad_spare_map.py --expect $$fault $$bad.log; \
+	    rm $$bad.def; \
+	done
 
 .PHONY: d0-hold-share
 d0-hold-share: d0-final
@@ -71,7 +87,7 @@ pin-order: pin-order-d0
 # the equivalence chain from the patched RTL to the final netlist, pin
 # orders, the spare-cell map and the hold-buffer share
 d0-own-checks: d0-final d0-check-floorplan d0-port-skew d0-scan-shift d0-four-state d0-equiv d0-equiv-final \
-               pin-order-d0 d0-spare-map d0-hold-share b1-tb
+               pin-order-d0 d0-spare-map d0-spare-map-bad d0-hold-share b1-tb
 
 signoff-d0: d0-own-checks
 	signoff run $(D0_CONFIG) --out $(D0_SIGNOFF) -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \

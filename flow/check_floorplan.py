@@ -325,63 +325,79 @@ def check_layers(design, faults):
     return "layers in use %s" % " ".join(sorted(used, key=lambda layer: int(layer[1:])))
 
 
-def check_chains(design, faults):
-    loads = {}                          # net: [(instance, pin)]
-    net_of = {}                         # (instance, pin): net
-    port_net = {}                       # port: net
-    for net, connections in design.nets.items():
-        for inst, pin in connections:
-            if inst == "PIN":
-                port_net[pin] = net
-            else:
-                net_of[(inst, pin)] = net
-                loads.setdefault(net, []).append((inst, pin))
-    flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
-    drivers = {net: (inst, pin) for (inst, pin), net in net_of.items() if pin in ("QN", "Y", "GCLK", "L", "H")}
+class Chains:
+    """Scan chains and clock sources of a DEF's flops, by tracing its nets."""
 
-    def clock(flop):
-        net = net_of.get((flop, "CLK"))
+    def __init__(self, design):
+        self.design = design
+        self.net_of = {}                # (instance, pin): net
+        self.port_net = {}              # port: net
+        for net, connections in design.nets.items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                else:
+                    self.net_of[(inst, pin)] = net
+        self.net_port = {net: port for port, net in self.port_net.items()}
+        self.flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
+        self.drivers = {net: (inst, pin) for (inst, pin), net in self.net_of.items()
+                        if pin in ("QN", "Y", "GCLK", "L", "H")}
+
+    def clock(self, flop):
+        """Port that clocks a flop, back through clock gates and buffers."""
+        net = self.net_of.get((flop, "CLK"))
         for _ in range(64):
             if net is None:
                 return None
-            for port, pnet in port_net.items():
-                if pnet == net:
-                    return port
-            if net not in drivers:
+            if net in self.net_port:
+                return self.net_port[net]
+            if net not in self.drivers:
                 return None
-            source = drivers[net][0]
-            net = net_of.get((source, "CLK")) or net_of.get((source, "A"))
+            source = self.drivers[net][0]
+            net = self.net_of.get((source, "CLK")) or self.net_of.get((source, "A"))
         return None
 
-    clock_of = {}
-    seen = set()
-    for k in range(CHAINS):
-        start = port_net.get("scan_in[%d]" % k)
-        end = port_net.get("scan_out[%d]" % k)
+    def trace(self, k):
+        """Flops of chain k from scan_in to scan_out, and whether it reached
+        scan_in; None where a port has no net."""
+        start = self.port_net.get("scan_in[%d]" % k)
+        end = self.port_net.get("scan_out[%d]" % k)
         if start is None or end is None:
-            faults.append("scan chain %d has no port net" % k)
-            continue
+            return None
         # Back from the scan output, where every net has one driver
         chain, net, ended = [], end, False
-        for _ in range(len(flops) + 1000):
+        for _ in range(len(self.flops) + 1000):
             if net == start:
                 ended = True
                 break
-            driver = drivers.get(net)
+            driver = self.drivers.get(net)
             if driver is None:
                 break
             inst, pin = driver
-            if pin == "QN" and inst in flops:
+            if pin == "QN" and inst in self.flops:
                 chain.append(inst)
-                net = net_of.get((inst, "SI"))
-            elif re.match(r"^(BUF|INV|HB)", design.components[inst][0]):
-                net = net_of.get((inst, "A"))
+                net = self.net_of.get((inst, "SI"))
+            elif re.match(r"^(BUF|INV|HB)", self.design.components[inst][0]):
+                net = self.net_of.get((inst, "A"))
             else:
                 break
         chain.reverse()
+        return chain, ended
+
+
+def check_chains(design, faults):
+    chains = Chains(design)
+    clock_of = {}
+    seen = set()
+    for k in range(CHAINS):
+        traced = chains.trace(k)
+        if traced is None:
+            faults.append("scan chain %d has no port net" % k)
+            continue
+        chain, ended = traced
         if not ended:
             faults.append("scan chain %d does not lead from scan_in[%d] to scan_out[%d]" % (k, k, k))
-        clocks = {clock_of.setdefault(f, clock(f)) for f in chain}
+        clocks = {clock_of.setdefault(f, chains.clock(f)) for f in chain}
         if clocks != {CHAIN_CLOCKS[k]}:
             faults.append("scan chain %d is clocked by %s, planned %s" % (k, " ".join(sorted(map(str, clocks))),
                                                                          CHAIN_CLOCKS[k]))
@@ -389,7 +405,7 @@ def check_chains(design, faults):
         if again:
             faults.append("scan chain %d shares %d flops with another chain" % (k, len(again)))
         seen |= set(chain)
-    missing = flops - seen
+    missing = chains.flops - seen
     if missing:
         faults.append("%d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
 
@@ -398,7 +414,7 @@ def check_chains(design, faults):
                    if master.startswith("DFF") and not (master.startswith("DFFASRHQN") and RESET_STAGE.match(name)))
     if plain:
         faults.append("%d flops off the scan chains, such as %s" % (len(plain), plain[0]))
-    return "%d scan chains hold %d of %d scan flops" % (CHAINS, len(seen), len(flops))
+    return "%d scan chains hold %d of %d scan flops" % (CHAINS, len(seen), len(chains.flops))
 
 
 def check_spares(design, sizes, faults):

@@ -5,53 +5,49 @@
 """Usage: spare_map.py --def FINAL.def --out MAP.csv
 
 One row a spare cell: its cluster, instance, master, lower-left corner
-and orientation, and the tie net that holds its inputs (a flop's D).
-Exits 1 where the layout has no spare cell or a spare cell is unplaced.
+and orientation, the tie net that holds its inputs (a flop's D), and for
+a flop its clock port, chain and place in the chain. A metal-only fix
+may change V1 and the layers above it, so the map is refused where a
+signal net has a wire on M1, where the layout has no spare cell, or
+where a spare cell is unplaced, tied twice or off its chain.
 """
 
 import argparse
 import csv
+import os
 import re
 import sys
 
-SPARE = re.compile(r"^spare_(\d+)_")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan as check  # noqa: E402
+
+TIE_PINS = {"A", "A1", "A2", "B", "B1", "B2", "C", "D", "L"}
 
 
-def read(path):
-    units, components, ties = None, [], {}
-    section, statement = None, ""
+def m1_wires(path):
+    """Signal nets with a wire or a shape on M1. A point on M1 followed by
+    a via name is the via onto a pin and is no wire."""
+    found = set()
+    section, statement = False, ""
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
-            if units is None and stripped.startswith("UNITS DISTANCE MICRONS"):
-                units = float(stripped.split()[3])
-            if section is None:
-                match = re.match(r"^(COMPONENTS|NETS)\s+\d+\s*;", stripped)
-                if match:
-                    section = match.group(1)
+            if not section:
+                section = bool(re.match(r"^NETS\s+\d+\s*;", stripped))
                 continue
-            if stripped.startswith("END %s" % section):
-                section = None
-                continue
+            if stripped.startswith("END NETS"):
+                break
             statement += " " + stripped
             if not stripped.endswith(";"):
                 continue
-            words = statement.split()
-            statement = ""
-            if not words or words[0] != "-":
-                continue
-            name = words[1].replace("\\", "")
-            if section == "COMPONENTS" and SPARE.match(name):
-                place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
-                components.append((name, words[2], place.groups() if place else None))
-            elif section == "NETS":
-                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", " ".join(words)):
-                    inst = inst.replace("\\", "")
-                    if SPARE.match(inst) and pin in ("A", "A1", "A2", "B", "B1", "B2", "C", "D", "L"):
-                        ties.setdefault(inst, set()).add(name)
-    if units is None:
-        sys.exit("spare_map.py: no UNITS in %s" % path)
-    return units, components, ties
+            words, statement = statement.split(), ""
+            for i, word in enumerate(words):
+                if word != "M1" or i + 1 >= len(words) or words[i + 1] != "(":
+                    continue
+                close = words.index(")", i + 1)
+                if close + 1 < len(words) and words[close + 1] in ("(", "RECT"):
+                    found.add(words[1].replace("\\", ""))
+    return found
 
 
 def main():
@@ -60,27 +56,54 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    units, components, ties = read(args.def_file)
-    if not components:
-        sys.exit("spare_map.py: no spare cell in %s" % args.def_file)
+    design = check.read_def(args.def_file)
+    wires = m1_wires(args.def_file)
+    if wires:
+        sys.exit("spare_map.py: %d signal nets have wires on M1, such as %s" % (len(wires), sorted(wires)[0]))
+
+    chains = check.Chains(design)
+    place_in_chain = {}
+    for k in range(check.CHAINS):
+        traced = chains.trace(k)
+        if traced is None or not traced[1]:
+            sys.exit("spare_map.py: scan chain %d does not lead from its input to its output" % k)
+        for position, flop in enumerate(traced[0]):
+            place_in_chain[flop] = (k, position)
+
+    ties = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if check.SPARE.match(inst) and pin in TIE_PINS:
+                ties.setdefault(inst, set()).add(net)
+
     rows = []
-    for name, master, place in components:
+    for name, (master, place) in design.components.items():
+        match = check.SPARE.match(name)
+        if not match:
+            continue
         if place is None:
             sys.exit("spare_map.py: %s is not placed" % name)
         nets = sorted(ties.get(name, ()))
         if len(nets) != 1:
             sys.exit("spare_map.py: %s has %d tie nets (%s)" % (name, len(nets), " ".join(nets)))
-        cluster = int(SPARE.match(name).group(1))
-        rows.append((cluster, name, master, float(place[0]) / units, float(place[1]) / units, place[2], nets[0]))
+        clock = chain = position = ""
+        if name in chains.flops:
+            if name not in place_in_chain:
+                sys.exit("spare_map.py: spare flop %s is on no chain" % name)
+            clock = chains.clock(name) or ""
+            chain, position = place_in_chain[name]
+        rows.append((int(match.group(1)), name, master, place[0], place[1], place[2], nets[0], clock, chain, position))
+    if not rows:
+        sys.exit("spare_map.py: no spare cell in %s" % args.def_file)
     rows.sort(key=lambda row: (row[0], row[1]))
 
     with open(args.out, "w", newline="") as handle:
         handle.write("# Spare cells of the layout, generated by flow/spare_map.py from the final DEF. Do not edit.\n")
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["cluster", "cell", "master", "x_um", "y_um", "orient", "tie_net"])
-        for cluster, name, master, x, y, orient, net in rows:
-            writer.writerow([cluster, name, master, "%.3f" % x, "%.3f" % y, orient, net])
-    print("spare_map.py: %d spare cells in %d clusters" % (len(rows), len({row[0] for row in rows})))
+        writer.writerow(["cluster", "cell", "master", "x_um", "y_um", "orient", "tie_net", "clock", "chain", "position"])
+        for cluster, name, master, x, y, orient, net, clock, chain, position in rows:
+            writer.writerow([cluster, name, master, "%.3f" % x, "%.3f" % y, orient, net, clock, chain, position])
+    print("spare_map.py: %d spare cells in %d clusters, no signal wire on M1" % (len(rows), len({row[0] for row in rows})))
 
 
 if __name__ == "__main__":

@@ -21,9 +21,9 @@ set spare_flavor     R
 # falls in a keep-out moves to its edge.
 set spare_reach   25.0
 set spare_margin  2.0
-set south_band    12.0
+set south_band    16.0
 set cluster_pitch 32.0
-set cluster_rows  {12.0 40.0 68.0}
+set cluster_rows  {16.0 44.0 72.0}
 set cluster_width 6.0
 
 set block [ord::get_db_block]
@@ -172,7 +172,8 @@ while 1 {
         error "spares: no clear spot near a cell at ([expr {$x / $dbu}], [expr {$y / $dbu}]) out of reach"
     }
     lappend centres $spot
-    puts [format "spares: centre added at (%.1f, %.1f) for a cell %.1f um from the nearest" \
+    puts [format "spares: centre added at (%.1f, %.1f) for a cell at (%.1f, %.1f), %.1f um from the nearest" \
+        [expr {[lindex $spot 0] / $dbu}] [expr {[lindex $spot 1] / $dbu}] \
         [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$farthest / $dbu}]]
 }
 
@@ -219,7 +220,9 @@ for {set k 0} {$k < [llength $centres]} {incr k} {
     set prefix "spare_$k"
 
     set tie [odb::dbInst_create $block [spare_master $spare_tie] "${prefix}_tie"]
-    set tie_net [odb::dbNet_create $block "${prefix}_tie"]
+    # The net must not share the tie cell's name: in SPEF, a coupling node
+    # of a net named like an instance reads as a pin of that instance
+    set tie_net [odb::dbNet_create $block "${prefix}_tie_net"]
     [$tie findITerm L] connect $tie_net
     $tie setDoNotTouch 1
     set members [list $tie]
