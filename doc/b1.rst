@@ -222,10 +222,17 @@ Three kinds of proof cover the change.
    each of the four compares planted closed and on each of the three
    range ends with its carry dropped (``make b1-formal-bad``).
    That the unit's registers hold the specification's range ends is the
-   released logic, which B1 leaves as it is (proof 2). A longer proof
-   from the descriptor's fields through the multiplier and the sums, for
-   two descriptors of a run from reset (``make b1-formal-chain``), has not
-   yet passed on z3.
+   released logic, which B1 leaves as it is (proof 2). The chain from
+   the descriptor's fields is proved as well (``make b1-formal-chain2``,
+   smtbmc with z3, about 6 minutes), for every preparation of any run.
+   Induction proofs show in turn that the unit prepares exactly the
+   accepted descriptor's fields, that its multiplier forms the block and
+   node counts, and that its offset sums, range ends and decision match
+   the rule at every step, each lemma assumed by the next. Each proof
+   fails on a bug planted in its own part (``make b1-formal-chain2-bad``,
+   seven bugs). The earlier bounded attempt for two descriptors from
+   reset (``make b1-formal-chain``) did not pass on z3, because every
+   unrolled step held its own copy of the rule's circuits.
 2. Nothing else. The patched RTL with ``range_overlap`` tied to 0 is
    proved equal to the released RTL by the equivalence tool, and the
    patched RTL itself must differ from it (``make b1-equiv-tied``). The

@@ -12,6 +12,17 @@ B1_CHAIN_TASKS   := multiply products decision cover
 B1_BAD_PATCHES   := b1_closed_compare b1_closed_depth_base b1_closed_pyr_meta b1_closed_meta_base \
                     b1_dropped_carry b1_dropped_carry_depth b1_dropped_carry_pyr
 
+B1_CHAIN2_DIR   := $(B1_RUN)/formal_chain2
+B1_CHAIN2_TASKS := queue product decision offsets multiply cover
+# planted bug, task, and the assertions of which one must fail
+B1_CHAIN2_BAD   := b1_chain_push_slot:queue:prepared_fields \
+                   b1_chain_dropped_product_bit:product:stage_pairs \
+                   b1_chain_dropped_depth_carry:decision:depth_lemma \
+                   b1_chain_offset_round:decision:addend_lemma \
+                   b1_closed_compare:decision:reject_decision/accept_decision \
+                   b1_chain_short_bound:offsets:offset_bound \
+                   b1_chain_short_rows:multiply:multiply_lemma
+
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 B1_RELEASED_FILES := $(call design_files,design.json)
 B1_PATCHED_FILES  := $(call design_files,design_b1.json)
@@ -19,7 +30,8 @@ B1_PATCHED_FILES  := $(call design_files,design_b1.json)
 # $(call b1_proof_timed,COMMAND,NAME,FOLDER)
 b1_proof_timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(3)/$(2).time
 
-.PHONY: b1-formal b1-formal-bad b1-formal-chain b1-equiv-tied b1-equiv-tied-bad
+.PHONY: b1-formal b1-formal-bad b1-formal-chain b1-formal-chain2 b1-formal-chain2-bad \
+        b1-equiv-tied b1-equiv-tied-bad
 
 # ================================================================
 # Rejection rule of the command unit, by model checking
@@ -67,6 +79,53 @@ b1-formal-bad: b1-rtl
 	    echo "b1-formal-bad: $$bug failed $$failed"; \
 	    case " $$failed" in *" rule_reject "*|*" rule_walk "*) ;; \
 	        *) echo "b1-formal-bad: $$bug failed no decision assertion"; exit 1;; esac; \
+	done
+
+# ================================================================
+# Decision chain of the command unit by induction
+# ================================================================
+# $(call b1_chain2_run,RTL_FOLDER,HARNESS_FOLDER,PREFIX,TASKS) runs the
+# tasks one after another, each under the time-out of eco/b1_chain2.sby.
+b1_chain2_run = TMPDIR=/tmp B1_FORMAL_RTL=$$(realpath $(1)) B1_FORMAL_ECO=$$(realpath $(2)) \
+    sby -f --sequential -j 1 --prefix $(3) eco/b1_chain2.sby $(4)
+
+# From the descriptor accepted in order through the queue, the
+# multiplier, the offset sums and the range ends to the decision, each
+# lemma by induction and assumed by the next
+b1-formal-chain2: b1-rtl
+	@rm -rf $(B1_CHAIN2_DIR)/proof_* && mkdir -p $(B1_CHAIN2_DIR)
+	@$(call b1_proof_timed,$(call b1_chain2_run,$(B1_RTL),eco,$(B1_CHAIN2_DIR)/proof,$(B1_CHAIN2_TASKS)) \
+	    2>&1 | tee $(B1_CHAIN2_DIR)/b1-formal-chain2.log,b1-formal-chain2,$(B1_CHAIN2_DIR))
+	@for task in $(B1_CHAIN2_TASKS); do \
+	    grep -q '^PASS' $(B1_CHAIN2_DIR)/proof_$$task/status \
+	        || { echo "b1-formal-chain2: task $$task did not pass"; exit 1; }; \
+	done
+	@echo "b1-formal-chain2: PASS ($(B1_CHAIN2_TASKS))"
+
+# Each planted bug must end its task FAIL with a trace from reset that
+# fails one of the named assertions
+b1-formal-chain2-bad: b1-rtl
+	@mkdir -p $(B1_CHAIN2_DIR)
+	@for case in $(B1_CHAIN2_BAD); do \
+	    bug=$${case%%:*}; rest=$${case#*:}; task=$${rest%%:*}; expected=$${rest#*:}; \
+	    folder=$(B1_CHAIN2_DIR)/bad_$$bug; \
+	    rm -rf $$folder && mkdir -p $$folder/rtl $$folder/eco; \
+	    cp $(B1_RTL)/hzb_pkg.sv $(B1_RTL)/hzb_clock_gate.sv $(B1_RTL)/hzb_cmd.sv $$folder/rtl/; \
+	    cp eco/b1_formal.sv eco/b1_chain2.sv $$folder/eco/; \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $$folder < tests/cases/$$bug.patch \
+	        || { echo "b1-formal-chain2-bad: $$bug.patch does not apply"; exit 1; }; \
+	    start=$$(date +%s); status=0; \
+	    $(call b1_chain2_run,$$folder/rtl,$$folder/eco,$$folder/proof,$$task) > $$folder/formal.log 2>&1 || status=$$?; \
+	    echo "$$task took $$(( $$(date +%s) - start )) s, exit $$status" > $$folder/formal.time; \
+	    grep -q '^FAIL' $$folder/proof_$$task/status \
+	        || { echo "b1-formal-chain2-bad: the $$task task did not fail on $$bug"; tail -5 $$folder/formal.log; exit 1; }; \
+	    failed=$$(sed -n 's/.*failed assertion .*\.\([a-z0-9_]*\) at .*/\1/p' $$folder/formal.log | sort -u | tr '\n' ' '); \
+	    echo "b1-formal-chain2-bad: $$bug failed $$task on $$failed"; \
+	    caught=0; \
+	    for name in $$(echo $$expected | tr '/' ' '); do \
+	        case " $$failed" in *" $$name "*) caught=1;; esac; \
+	    done; \
+	    [ $$caught = 1 ] || { echo "b1-formal-chain2-bad: $$bug failed none of $$expected"; exit 1; }; \
 	done
 
 # ================================================================
