@@ -567,3 +567,137 @@ with their fixes.
      - The rule stands in the interface specification only. Section 4 of
        the specification refers to it, and the B1 plan derives from it.
      - documents
+
+7 D0 derivative
+===============
+
+The D0 plan (section 13 of the architecture plan) was read before any D0
+work by a review that had only the requirements and the plan, and it found
+R18 to R24. The D0 derivative specification written from the fixed plan
+was then read the same way, with the requirements, the plan and that
+specification only, before D0's sign-off, and the reading added E16 to
+E22. The table below lists both with their fixes and covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R18
+     - D1 connects a spare NAND2 into a net. Every cell pin is an M1
+       shape reached by a V1 via, and the spare's output has no net, wire
+       or via in D0, so a rule that allowed changes only above V1 would
+       forbid every spare gate and leave only the spare flops.
+     - serious
+     - D1 may change V1 and every layer above it. Cells, taps, fill and
+       M1 stay, and D1's frozen check will hold them.
+     - D0 derivative specification, section 7; ``make d0-spare-map``
+       refuses a signal wire on M1 (E21)
+   * - R19
+     - The plan counted 1,230 south pins on 22% less edge. The pin list
+       has 1,185, and the stretches under the bank pairs and the corners
+       stay free, so the usable edge falls from 406.8 to 295.2 um and the
+       pin step from 0.343 to 0.249 um (5.2 M5 tracks a pin).
+     - minor
+     - The specification derives the bus entry from these figures.
+     - D0 derivative specification, section 3; ``doc/pins/d0/``; the
+       global route of run 31 (no edge short of tracks)
+   * - R20
+     - The spare list named a MUX2, which no ASAP7 library on the machine
+       has.
+     - minor
+     - AO22 or AOI22 with an inverter stands in.
+     - ``make d0-check-floorplan`` (every cluster holds an AO22 or AOI22)
+   * - R21
+     - "Every flop on the eight chains" contradicted the released design,
+       whose four reset-synchronizer flops have no scan twin.
+     - minor
+     - Every flop but those four, spare flops included.
+     - ``make d0-check-floorplan`` and ``d0-scan-shift``
+   * - R22
+     - With every spare flop on the core clock, a D1 fix that needs a
+       register in the ring node would have to move a clock pin to the
+       ring tree and a flop to chain 7, which metal alone cannot do.
+     - minor
+     - Four ``ring_clk`` spare flops near the ring node, on chain 7.
+     - ``make d0-check-floorplan`` and its bad case (no ring spare flop);
+       the spare-cell map's clock and chain columns
+   * - R23
+     - A grid outside the bank pairs reaches only 4 to 10 um into the
+       84 um channel between the banks of a pair, which holds the banks'
+       pin logic 22.7 to 24.7 um from any other site.
+     - minor
+     - Clusters in both channels, by the grid or placed there directly.
+     - ``make d0-check-floorplan`` (every standard cell within 25 um of
+       a cluster)
+   * - R24
+     - D0's 60% and 4.6:1 differed from the specification's 47% and 6:1,
+       and the floorplan check read A0's 47% +- 4.
+     - minor
+     - The specification states them as the derivative's own targets,
+       and the check holds D0 to 60% +- 3 (``--outline d0``).
+     - ``make d0-check-floorplan``
+   * - E16
+     - The targets ask for D0's final netlist proved against the patched
+       RTL, but the clock tree copies every clock gate to the leaves,
+       which left the direct proof of B0's final netlist undecided.
+     - serious
+     - A chain: the placed netlist, with spares and chains, against the
+       patched RTL with ``scan_en`` at 0, then the final netlist against
+       the placed one.
+     - ``make d0-equiv`` and ``d0-equiv-final``
+   * - E17
+     - The specification derived an insertion budget of 303 ps, but the
+       port-skew check held D0's mean to A0's 340 ps, so a tree up to
+       37 ps over its budget would pass. The trunk keeps the width rule
+       that put A0's routed mean 3.2 ps over its budget.
+     - minor
+     - The port-skew check takes the level's budget (303 ps for D0). The
+       routed mean is measured on the sign-off's extraction.
+     - ``make d0-port-skew``; ``make d0-clock-split`` on run 31
+   * - E18
+     - The IR-drop bound scaled A0's drop by the core areas (1.28), but
+       the macros keep their area, so the standard cells' current
+       density rises by 40% (33,112 to 23,714 um2 of free area) and the
+       bound is 2.10% on VDD and 2.04% on VSS.
+     - minor
+     - The specification derives the bound from the standard-cell area.
+     - the sign-off's IR-drop check on run 31
+   * - E19
+     - The specification placed the ROP pins from 40 um of the core's
+       west edge, so 13 of them would lie over ``u_line1`` and its halo,
+       and their registers up to 10.4 um away.
+     - minor
+     - None in the layout: the pin plan leaves out the span under each
+       bank pair, and the first north pin lies at 61.5 um. The
+       specification's text was corrected.
+     - ``doc/pins/d0/north_rop.csv``
+   * - E20
+     - The lowest spare row at 12 um lay inside the south band, which the
+       combiner's and the AXI4 port's registers alone fill to 12.1 um at
+       the density target, at the height of the global route's tightest
+       area.
+     - minor
+     - The rows move to 16, 44 and 72 um. The bare grid's farthest point
+       is then 22.0 um from a centre.
+     - run 31: reach and the south band's congestion against run 30
+   * - E21
+     - The D1 rule holds only if no signal wire lies on M1, and a tie
+       cell's output and an abutting inverter's input are one M1 pitch
+       apart.
+     - minor
+     - Signals are routed on M2 to M7, and the spare-cell map refuses a
+       layout with a signal wire on M1.
+     - ``make d0-spare-map`` and ``d0-spare-map-bad``
+   * - E22
+     - The map did not tell the four core from the four ring spare flops
+       of the cluster by the ring node, which share master, cluster and
+       tie net.
+     - minor
+     - The map gives each spare flop's clock port, chain and place in the
+       chain, traced in the final layout.
+     - ``make d0-spare-map``

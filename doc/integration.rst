@@ -110,17 +110,18 @@ descriptor bit order.
 
 The views of each level are built from its final layout by ``make
 handoff`` into ``build/handoff/a0/``, ``build/handoff/b0/``,
-``build/handoff/b1/`` and ``build/handoff/fast/`` and are never committed
-(``make handoff-a0`` builds A0 alone). Each corner's timing model and
-parasitics are written in a router session of their own, so that no view
-carries another corner's delays. Release 1.3 is A0 as signed off in run
+``build/handoff/b1/``, ``build/handoff/fast/`` and ``build/handoff/d0/``
+and are never committed (``make handoff-a0`` builds A0 alone). Each
+corner's timing model and parasitics are written in a router session of
+their own, so that no view carries another corner's delays. Release 1.3 is A0 as signed off in run
 17 (commit ``7b50940``), B0 as signed off in run 18 (commit ``0e1be4f``),
 the fast grade as signed off in run 22 (commit ``ef5dc13``) and rebuilt
 byte for byte by the release run 23 (commit ``e91c890``), and B1 as
 signed off in run 27 (commit ``71d3027``). A0's and B0's final layouts
 equal those of release 1.0 byte for byte, and later commits rebuild all
-four unchanged, so ``make handoff`` gives the released views. The files
-are listed below.
+four unchanged, so ``make handoff`` gives the released views. D0 is not
+released, and its views need its whole sign-off run (section 13). The
+files are listed below.
 
 =================== ====================================================
 View                File
@@ -135,15 +136,17 @@ Parasitics          ``ymir_hzb_ss.spef``, ``ymir_hzb_tt.spef``, ``ymir_hzb_ff.sp
 Constraints         ``ymir_hzb_func.sdc``, ``ymir_hzb_shift.sdc``
 South pin order     ``pins/south_l2.csv``
 North pin order     ``pins/north_rop.csv``
+Spare-cell map      ``spare_map.csv`` (D0 only)
 Sign-off reports    ``reports/timing.rpt``, ``reports/ir.rpt``,
                     ``reports/power.rpt``
 =================== ====================================================
 
 The sign-off reports are written from the level's whole sign-off run
 (``build/signoff/ymir_hzb``, ``build/signoff/ymir_hzb_b0``,
-``build/signoff/ymir_hzb_b1`` and ``build/signoff/ymir_hzb_fast``, or the
-folder that ``HANDOFF_A0_SIGNOFF``, ``HANDOFF_B0_SIGNOFF``,
-``HANDOFF_B1_SIGNOFF`` or ``HANDOFF_FAST_SIGNOFF`` names), and make refuses a folder that holds no whole run that passed. The
+``build/signoff/ymir_hzb_b1``, ``build/signoff/ymir_hzb_fast`` and
+``build/signoff/ymir_hzb_d0``, or the folder that ``HANDOFF_A0_SIGNOFF``,
+``HANDOFF_B0_SIGNOFF``, ``HANDOFF_B1_SIGNOFF``, ``HANDOFF_FAST_SIGNOFF`` or
+``HANDOFF_D0_SIGNOFF`` names), and make refuses a folder that holds no whole run that passed. The
 timing report lists setup, hold and the other timing checks by mode and
 corner, with port skew and clock-pin slew. The IR-drop report gives the
 worst drop of each rail. The power report gives the workload power with
@@ -167,9 +170,9 @@ whole outline. The signal pins lie on M5 along the south and north edges and
 on M6 along the west and east edges, and the supply pins are the M7 straps.
 
 Each pin order lists one pin a row from west to east, with its direction,
-layer and centre in um. Copies are committed under ``doc/pins/`` and are
-held equal to a fresh build of each revision by the sign-off run, so B0
-keeps the pin order of A0.
+layer and centre in um. Copies are committed under ``doc/pins/`` (D0's
+under ``doc/pins/d0/``) and are held equal to a fresh build of each
+revision by the sign-off run, so B0 keeps the pin order of A0.
 
 7 Power
 =======
@@ -336,3 +339,47 @@ descriptors before it sends them can take the rule from the interface
 specification. A rejected command takes the 16 steps of its check and
 makes no memory traffic. B1's timing views, parasitics and constraints
 come from its own layout and B0's constraint files (``constraints/b0/``).
+
+13 D0 derivative
+================
+
+D0 (``ymir_hzb_d0``) is B1's design laid out anew for the next chip's
+narrower partition, at the same height in a strip 22% shorter (Ymir-HZB D0
+derivative, section 1). Its ports, port names, function, registers, port
+budgets and throughput are B1's, so the L2 slice, the ROP and the driver
+treat it as B1 (section 12). The table below lists what the partition must
+take into account.
+
+=========== ==================================================================
+Item        D0
+=========== ==================================================================
+Outline     die 396.036 x 86.4 um (34,217.5 um2), core 393.876 x 84.24 um,
+            4.6:1
+Pins        A0's sides, and A0's order along each edge at new positions, in
+            ``doc/pins/d0/south_l2.csv`` and ``doc/pins/d0/north_rop.csv``
+South edge  1,185 pins on M5 from 2.988 to 13.98, 61.692 to 334.38 and
+            382.092 to 393.036 um, none over the bank pairs
+North edge  140 ROP pins on M5, 40 to 250 um from the core's west edge
+Feed points the chip's M8 straps of section 7, which cross D0 at 580 VDD and
+            580 VSS points (``signoff/ymir_hzb_d0.feeds.toml``)
+Clocks      A0's tree design on a shorter trunk, with an insertion budget of
+            303 ps at SS
+Scan        eight chains as in A0, holding 172 spare flops beside B1's flops
+Views       ``make handoff-d0`` into ``build/handoff/d0/``, with the
+            spare-cell map
+=========== ==================================================================
+
+The M7 straps and the M8 requirement of section 7 are unchanged, and only
+the number of crossings falls with the width. The feed file is written from
+D0's final layout and held equal to it by the sign-off run. D0's sign-off
+(run 31) measured an IR drop of 1.46% on VDD and 1.44% on VSS against the
+block's 3% per rail, a mean core clock arrival of 301.2 ps at SS and a
+workload power of 81.33 mW at SS.
+
+D0's views are the set of section 6, written from its own layout with
+B0's constraint files (``constraints/b0/``). The spare-cell map
+``spare_map.csv`` lists one spare cell a row with its ``cluster``,
+``cell``, ``master``, ``x_um``, ``y_um``, ``orient`` and ``tie_net``, and
+for a spare flop its ``clock``, ``chain`` and ``position``, for
+the metal-only stepping D1 that may follow D0 and change V1 and the layers
+above it alone.

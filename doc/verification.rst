@@ -244,3 +244,53 @@ case at load, and RTL copies with a closed compare at the depth end or the
 metadata base, or with the carry of the depth or pyramid end dropped, each
 fail the ``overlap`` run (seen once, by hand, outside the project's
 targets).
+
+The decision of the command unit is also proved from the descriptor's
+fields by a chain of induction proofs (``make b1-formal-chain2``, smtbmc
+with z3, about 6 minutes). A queue lemma shows that the unit prepares
+exactly the fields of the descriptor accepted in order. A product lemma
+shows that every stage of the multiplier holds its part of the product,
+and a decision lemma shows the sums, range ends and verdict at each
+preparation step. Each lemma is assumed by the next, with the multiplier
+and the rule's offset chain cut. ``make b1-formal-chain2-bad`` plants a
+slot swap, a dropped product bit, a dropped depth carry, a rounded level
+size, a closed compare, a short pyramid bound and a short multiplier, and
+each ends its proof with a failing trace from reset.
+
+5 D0 derivative
+===============
+
+D0's RTL is B1's patched copy and its bench is B1's bench copy with B1's
+case files, so its bench, coverage and mutants are B1's (section 4),
+run again by D0's sign-off on D0's configuration. What D0 adds is in the
+layout, and its own checks are listed below.
+
+============================ =======================================================
+Check                        Content
+============================ =======================================================
+``d0-check-floorplan``       utilization 60% +- 3, keep-outs, pin sides and order,
+                             layers, chains, SLVT share, and the spare cells: count,
+                             kinds, ties, outputs free, core and ring flops, every
+                             standard cell within 25 um of a cluster
+``d0-check-floorplan-bad``   15 planted faults, 4 of them in the spare cells, each
+                             found
+``d0-equiv``                 placed netlist, with spares and chains, against the
+                             patched RTL with ``scan_en`` at 0
+``d0-equiv-final``           final netlist against the placed one
+``d0-scan-shift``            shift through all eight chains of the final netlist,
+                             spare flops included
+``d0-four-state``            no unknown control output after both resets, on the
+                             patched RTL and the final netlist
+``d0-port-skew``             port registers within 30 ps of the mean, mean insertion
+                             within 303 ps, clock pins within 110 ps
+``d0-spare-map``             the spare-cell map, refused on a signal wire on M1, an
+                             untied spare input or a spare flop off its chain;
+                             ``d0-spare-map-bad`` plants the first two
+``d0-hold-share``            hold buffers under 8% of the cell area
+============================ =======================================================
+
+A spare flop takes D from its cluster's tie net, so with ``scan_en`` at 0
+it holds 0 after its first clock and drives only the next flop's scan
+input. It reaches no output while ``scan_en`` is 0, so the equivalence
+proofs hold without it, and the scan shift and the four-state run treat
+it as any other flop of its chain.
