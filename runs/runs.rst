@@ -348,3 +348,23 @@ this folder.
      - 0
      - 414 cells added
      - 46.2%
+   * - 30 (D0)
+     - ``70737f4``
+     - detailed route, fill; whole sign-off failed (tie nets named as their cells)
+     - +46.4
+     - 0
+     - +6.1 (10 ps)
+     - 0
+     - 0
+     - 80,500 placed
+     - 60.9%
+   * - 31 (D0)
+     - ``d49cca4``
+     - whole sign-off of D0, recorded
+     - +59.7
+     - 0
+     - +7.1 (10 ps)
+     - 0
+     - 0
+     - 80,474 placed
+     - 60.9%
