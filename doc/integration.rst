@@ -113,15 +113,13 @@ handoff`` into ``build/handoff/a0/``, ``build/handoff/b0/``,
 ``build/handoff/b1/``, ``build/handoff/fast/`` and ``build/handoff/d0/``
 and are never committed (``make handoff-a0`` builds A0 alone). Each
 corner's timing model and parasitics are written in a router session of
-their own, so that no view carries another corner's delays. Release 1.3 is A0 as signed off in run
-17 (commit ``7b50940``), B0 as signed off in run 18 (commit ``0e1be4f``),
-the fast grade as signed off in run 22 (commit ``ef5dc13``) and rebuilt
-byte for byte by the release run 23 (commit ``e91c890``), and B1 as
-signed off in run 27 (commit ``71d3027``). A0's and B0's final layouts
-equal those of release 1.0 byte for byte, and later commits rebuild all
-four unchanged, so ``make handoff`` gives the released views. D0 is not
-released, and its views need its whole sign-off run (section 13). The
-files are listed below.
+their own, so that no view carries another corner's delays. Release 1.4
+is A0 as signed off in run 17 (commit ``7b50940``), B0 as signed off in
+run 18 (commit ``0e1be4f``), the fast grade as signed off in run 22
+(commit ``ef5dc13``), B1 as signed off in run 27 (commit ``71d3027``) and
+D0 as signed off in run 31 (commit ``d49cca4``), all five rebuilt byte for
+byte and signed off again by the release run 32 (commit ``27982b4``), so
+``make handoff`` gives the released views. The files are listed below.
 
 =================== ====================================================
 View                File

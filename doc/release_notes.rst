@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------
-.. release_notes.rst  Releases 1.0 to 1.3 of Ymir-HZB
+.. release_notes.rst  Releases 1.0 to 1.4 of Ymir-HZB
 .. ----------------------------------------------------------------
 
 ======================
@@ -12,7 +12,8 @@ the clock tree design. A0 is the first layout. B0 re-signs A0's layout at
 10 ps of hold uncertainty and 110 ps of transition through an ECO stage.
 The fast grade ``ymir_hzb_fast`` runs A0's RTL with ``fast/rtl.patch`` at
 1.25 GHz, and B1 adds overlap rejection to B0's layout as a functional ECO.
-The RTL of A0 and B0 is frozen at ``d7350f1``.
+D0 lays B1's design out anew, with spare cells, in a shorter strip of
+396.0 x 86.4 um. The RTL of A0 and B0 is frozen at ``d7350f1``.
 
 Every figure is at SS (0.63 V, 100 C) with 5% OCV unless marked, and every
 figure that involves a macro rests on its typical-only view and is an
@@ -521,3 +522,80 @@ B1's worst setup path (+39.1 ps against B0's +64.4 ps) is a chain of B0's
 slew buffers from the write combiner into the merger that passes beside
 the copied cells. The router rerouted four of its nets, none of whose
 cells changed (run record, B1 ECO runs 24 to 26).
+
+5 Release 1.4: the D0 derivative
+================================
+
+5.1 Delivered
+-------------
+
+D0 (``ymir_hzb_d0``) is B1's design laid out anew in the shorter strip of
+the next chip's narrower partition, 396.036 x 86.4 um (34,217.5 um2
+against the specification's 34,360 um2), at 60.9% utilization at
+placement against its own target of 60% +- 3 (D0 derivative
+specification). It carries 42 clusters of 928 spare cells (1.15% of the
+placed cells), so that its later fixes can be made in metal alone, and its
+spare-cell map goes into the hand-off. A0's flow builds it, driven by the
+level's outline, density and spare settings, and A0, B0, B1 and the fast
+grade rebuild byte for byte. B1's decision is now proved from the
+descriptor's fields by induction (``make b1-formal-chain2``), which closes
+the pending row ``b1-formal-chain``. The README became short again, and
+these notes took the history.
+
+5.2 Sign-off runs
+-----------------
+
+D0 was signed off in run 31 (commit ``d49cca4``, ``make signoff-d0
+SIGNOFF_FLAGS=--record``), after run 30 had failed on tie nets named as
+their tie cells (run record, D0 runs 30 and 31). The release run 32 built
+every level from a clean clone of ``27982b4`` beside the project's folder
+and signed all five off with the release bars, two levels side by side at
+``-j 7``. The table below lists the verdicts.
+
+===== ============ ========= ================================================ ================ ==================
+Run   Level        Commit    Command                                          Final DEF        Verdict
+===== ============ ========= ================================================ ================ ==================
+31    D0           d49cca4   ``make signoff-d0 SIGNOFF_FLAGS=--record``       ``2cde9110...``  SIGNOFF PASS, 29
+32    B1           27982b4   ``make signoff-b1 SIGNOFF_FLAGS=--release``      ``747fd0ee...``  SIGNOFF PASS, 31
+32    fast grade   27982b4   ``make signoff-fast SIGNOFF_FLAGS=--release``    ``0e0d87c1...``  SIGNOFF PASS, 30
+32    A0           27982b4   ``make signoff-a0 SIGNOFF_FLAGS=--release``      ``5f5ad3c2...``  SIGNOFF PASS, 30
+32    B0           27982b4   ``make signoff-b0 SIGNOFF_FLAGS=--release``      ``43e72bac...``  SIGNOFF PASS, 31
+32    D0           27982b4   ``make signoff-d0 SIGNOFF_FLAGS=--release``      ``2cde9110...``  SIGNOFF PASS, 30
+===== ============ ========= ================================================ ================ ==================
+
+5.3 Figures
+-----------
+
+The table below gives D0's figures from run 31. The other levels' figures
+are those of section 4.3, which run 32 found equal in its record check.
+
+================================ ==================================================
+Figure                           D0, run 31
+================================ ==================================================
+Setup slack, every corner        +59.7 ps at SS
+Hold slack, 10 ps uncertainty    +7.1 ps at FF
+Worst data-net transition        88.9 ps (limit 110 ps)
+Port register skew               13.0 ps (limit 44.4 ps)
+Mean core clock arrival at SS    301.2 ps routed, 293.5 ps at the tree stage (budget 303 ps)
+Clock-pin slew                   37.3 ps TT, 57.9 ps SS
+Static IR drop                   VDD 1.46%, VSS 1.44% (580 feed points a rail)
+Power at SS in the workload      81.33 mW
+Die area                         34,218 um2 (limit 34,360 um2)
+Utilization                      60.9% at placement (check), 63.9% final (sign-off)
+Cells, synthesis / placed        64,531 / 88,200
+Spare cells                      928 in 42 clusters, farthest cell 21.5 um from one
+Hold buffers                     3.01% of the cell area
+Overflow before detailed route   0 edges short of tracks (1 over the adjusted capacity)
+Router markers, DRC, LVS         0, pass, pass
+Equivalence, scan enable at 0    EQUIVALENT in two links (placed, final)
+Plane / raw tiles per kcycle     993 / 250
+================================ ==================================================
+
+5.4 Open at release
+-------------------
+
+``clock-insertion``, ``reset-race`` and ``early/ymir_hzb_b1:exceptions:paths``
+stay open as in release 1.3, with the items of sections 2.4, 3.4 and 4.4
+other than ``b1-formal-chain`` and the fast grade's unfinished sign-off,
+which run 32 closed. The metal-only stepping D1 that D0's spares serve
+has not been built, so no spare cell has been used in a fix.
