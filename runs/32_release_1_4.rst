@@ -24,8 +24,8 @@ Fast grade  ``0e0d87c1...``   run 22, release run 23
 D0          ``2cde9110...``   run 31
 =========== ================= =================================
 
-Five whole sign-offs one at a time would not have fitted into the
-session's landing point, so two makes ran side by side in the clone, each
+Five whole sign-offs one at a time take about three and a half hours,
+so two makes ran side by side in the clone, each
 sign-off pinned at ``-j 7``: ``make signoff-b1 signoff-fast`` and ``make
 signoff-a0 signoff-b0 signoff-d0``, both with ``SIGNOFF_FLAGS=--release``.
 Each level's target runs its own checks and then its whole sign-off,
