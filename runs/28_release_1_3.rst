@@ -62,7 +62,7 @@ four into the time at hand, the fast grade's flow and own checks were
 built ahead in the same clone by ``make fast-own-checks`` while A0 signed
 off; they rebuilt its final DEF (``0e0d87c1...``) and passed, and the make
 of run 29 found them up to date and ran them again before the grade's
-sign-off. The fast grade's release sign-off was still running when the session's time ran out and was stopped, so run 29 signed off B1, A0 and B0; the fast grade stands on its release run 23 (commit ``e91c890``), whose final DEF run 29 rebuilt byte for byte and whose own checks passed in run 29's clone.
+sign-off. The fast grade's release sign-off was still running when the run had to end and was stopped, so run 29 signed off B1, A0 and B0; the fast grade stands on its release run 23 (commit ``e91c890``), whose final DEF run 29 rebuilt byte for byte and whose own checks passed in run 29's clone.
 
 The table below gives each level's release figures.
 
