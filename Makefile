@@ -351,6 +351,7 @@ include flow/handoff.mk
 include eco/b0.mk
 include eco/b1.mk
 include d0/d0.mk
+include eco/d1.mk
 include fast/fast.mk
 
 # ================================================================
