@@ -92,3 +92,112 @@ flop is no port register and its clock arrival is not bound by the port
 window. The STATUS read mux gains bit 4 and the ID constant changes. The
 register block gains one input, ``done_reject``, which the top connects to
 ``rop_done_status[6]``.
+
+4 Metal-only change
+===================
+
+4.1 Rule
+--------
+
+Every cell pin of the kit is an M1 shape reached by a V1 via, D0's router
+drew signals on M2 to M7 only, and a spare's output drives no net in D0. D1
+therefore changes V1 and the layers above it and keeps every cell, tap and
+fill of D0 in place, with no cell added, removed, resized or moved. Only the
+nets whose connections change are routed again, on M2 to M4, so that the new
+masks are V1, M2, V2, M3, V3 and M4. Every other net keeps D0's wires text
+for text.
+
+4.2 Released base
+-----------------
+
+No routed database is committed, so ``make d1`` rebuilds D0 before the ECO.
+A tool version or thread count that moved one cell of the register block by
+a site would put D1's vias on rebuilt pins that the wafers' base masks do
+not have (design review, R26). The digests of D0's released final DEF
+(``2cde9110...``) and of each GDS layer up to M1 are committed in
+``eco/d0_released.toml``, and ``make d1-base`` stops the build when the
+rebuilt D0 differs from them. A layer's digest is taken over the GDS
+hierarchy (each cell's shapes on the layer and its placed children), so it
+does not depend on the order in which the file was written.
+
+4.3 Spares taken
+----------------
+
+The ECO script ``eco/d1_eco.py`` reads D0's final DEF, finds the spare
+clusters by their instance names and takes the free spares of the clusters
+nearest the status flop of the command unit (cluster 34), the ERRORS
+increment flop (cluster 37) and the read-data flops of the register block
+(cluster 38). The one long wire, from cluster 34 to cluster 38, is cut by a
+buffer in each cluster on the way (35, 36 and 37), so that no stretch is
+longer than 40 um. The spares taken are given in the table below.
+
+======= ============================ =============== ==================================================
+Cluster Spare                        Role            Function
+======= ============================ =============== ==================================================
+34      ``spare_34_invx2_0``         reject_in       status bit 6 on offer, from the flop's QN
+34      ``spare_34_core_flop_0``     reject_0        ``reject_delay[0]``
+34      ``spare_34_invx2_1``         reject_0_out    drives the long wire
+35-37   ``spare_3[567]_bufx2_0``     reject_0_far    relay buffers of the long wire
+38      ``spare_38_core_flop_0``     reject_1        ``reject_delay[1]``
+38      ``spare_38_invx2_0``         reject_1_out    true value for the next stage
+38      ``spare_38_core_flop_1``     reject_2        ``reject_delay[2]``
+37      ``spare_37_bufx2_1``         count_copy      ``count_up[1]`` (inverted) towards cluster 38
+38      ``spare_38_nor2x1_0``        reject_set      ``count_up[1] & reject_delay[2]``
+38      ``spare_38_ao22x1_0``        flag_next       ``~(rst | count_reset) & (rejected | set)``
+38      ``spare_38_core_flop_2``     flag            ``rejected``
+38      ``spare_38_invx2_1``         flag_out        true value of the flag
+38      ``spare_38_nand2x1_0``       status_sel      ``~(rejected & read)``
+38      ``spare_38_oai21x1_0``       read_4          read value of bit 4 with STATUS bit 4
+38      ``spare_38_nor2x1_1``        id_bit_1_n      read value of bit 1 with the ID term
+38      ``spare_38_invx2_2``         id_bit_1        its true value
+======= ============================ =============== ==================================================
+
+The script connects them to nets of D0's final netlist by name and first
+checks each tapped net against its driver and its known loads. The terms
+taken from D0 are the address decodes ``xaddr == 0`` and ``xaddr != 1``,
+the read qualifier of the read mux (a read access with no write and no
+access in core reset), the counters' run term ``~(rst | count_reset)``, the
+inverted ERRORS increment, and the read values of bits 1 and 4 before their
+last gate. Three pins of existing cells move: the ID term of bit 0 leaves
+its OR gate, whose input is tied to cluster 38's tie net, and the AO32 gates
+of read-data bits 1 and 4 take the new read values. The inverter that drove
+the old read value of bit 4 is left with its output unconnected.
+
+Each pin that the script cuts or joins is checked to carry no M1 wire
+(design review, R27). The taken spare flops keep their clock pins on the
+tree, their scan inputs and outputs and their places in the chains, so the
+chains keep their lengths and orders. The flag's flop and the delay line are
+no port registers, since every term in front of them is registered in D0
+(design review, R28).
+
+The change list ``changes.csv`` gives each spare taken, its old tie and its
+new connections, each moved pin and the net taken off. The spare-cell map of
+D1 marks the taken spares with their roles (``used_as``), so that a later
+stepping knows what is left.
+
+4.4 Routing
+-----------
+
+The router moves the neighbours of the nets that it routes, whatever their
+wire type, so D1's nets are routed in a scratch layout in which every other
+signal net is a special net drawn as fixed rectangles and vias
+(``eco/d1_scratch.py hold``). The changed nets, with the five tie nets that
+lose loads, are routed there on M2 to M4, and their wires are spliced into
+D0's DEF (``eco/d1_scratch.py splice``). The splice fails when any other net
+of the result differs from D0's text, when a spliced net uses a layer above
+M4, or when the DEF differs from D0's ahead of its nets. No net outside the
+change list is rerouted.
+
+5 Masks
+=======
+
+``make d1-masks`` compares D1's GDS with D0's layer by layer as merged,
+flattened geometry and writes the list of changed masks (``masks.csv``). It
+fails when any layer up to M1 differs. A new V1 via adds an M1 enclosure
+that lies inside the cell pin's M1 shape, so M1 stays the same as merged
+geometry.
+
+The sign-off's frozen check reads a via as a shape on each of its layers,
+so the V1 vias that D1 adds to or takes off cell pins count against M1. The
+nets that D1 connects anew are listed under the check's exceptions with
+that reason, and the merged-geometry comparison above stands for M1.

@@ -100,3 +100,83 @@ $(D1_DB): $(D1_DIR)/inputs.sha
 	mv $@.tmp $@
 
 d1: $(D1_DB)
+
+# ================================================================
+# Synthesis of the patched RTL, the sign-off's files.synth
+# ================================================================
+# The layout takes none of this netlist: the equivalence check compares
+# D1's final netlist with it.
+.PHONY: d1-synth
+d1-synth: d1-rtl
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RUN=$(D1_RUN) DESIGN_JSON=$(D1_DESIGN) \
+	    FUNC_SDC=$(word 1,$(D0_SDCS)) synth
+
+# ================================================================
+# Picture of the change
+# ================================================================
+.PHONY: d1-picture
+d1-picture: $(D1_DB)
+	python3 eco/d1_picture.py --start $(D0_FINAL_DEF) --final $(D1_DEF) --changes $(D1_CHANGES) --nets $(D1_NETS) \
+	    --lef $(CHECK_LEFS) --out $(D1_DIR)/$(TOP)_d1_eco.png --scale 8
+include eco/d1_layers.mk
+include eco/d1_bench.mk
+
+# ================================================================
+# Spare-cell map with the taken spares marked
+# ================================================================
+D1_SPARE_MAP := $(D1_DIR)/spare_map.csv
+
+.PHONY: d1-spare-map
+d1-spare-map: $(D1_DB)
+	python3 flow/spare_map.py --def $(D1_DEF) --out $(D1_SPARE_MAP) --used $(D1_CHANGES)
+
+# ================================================================
+# Own checks of the final layout
+# ================================================================
+# The chains keep D0's orders, so the scan shift reads D0's chain report
+D1_CHECK_DIR := $(D1_RUN)/checks
+
+.PHONY: d1-scan-shift d1-four-state d1-port-skew d1-hold-share pin-order-d1 handoff-d1 d1-own-checks signoff-d1
+
+d1-scan-shift d1-four-state: d1-%: $(D1_DB) d1-rtl
+	+$(MAKE) --no-print-directory $* SCAN_NETLIST=$(D1_NETLIST) STATE_NETLIST=$(D1_NETLIST) CHECK_DIR=$(D1_CHECK_DIR) \
+	    SCAN_REPORT=$(D0_RUN)/place/reports/scan_chains.rpt DESIGN_JSON=$(D1_DESIGN)
+
+d1-port-skew: $(D1_DB)
+	@mkdir -p $(D1_CHECK_DIR) $(D1_LOG_DIR)
+	IN_DB=$(D1_DB) SDC=$(word 1,$(D0_SDCS)) SKEW_REPORT=$(D1_CHECK_DIR)/port_skew.rpt INSERTION_BUDGET=303 \
+	    $(PLACE_AND_ROUTE) flow/port_skew.tcl 2>&1 | tee $(D1_LOG_DIR)/port_skew.log
+
+d1-hold-share: $(D1_DB)
+	@mkdir -p $(D1_CHECK_DIR)
+	python3 eco/check_b0.py --b0 $(D1_DEF) --lef $(CHECK_LEFS) --lib $(CELL_LIBS) | tee $(D1_CHECK_DIR)/hold_share.rpt
+
+# ================================================================
+# Hand-off views, pin orders, change list, masks and spare map
+# ================================================================
+HANDOFF_D1_LAYOUT  ?= $(D1_DIR)
+HANDOFF_D1_SDCS    ?= $(D0_SDCS)
+HANDOFF_D1_SIGNOFF ?= $(D1_SIGNOFF)
+HANDOFF_D1_LIMITS  ?= signoff/$(TOP)_d0.limits.toml
+
+handoff-d1: d1-spare-map d1-masks
+	$(call handoff_make,handoff-views,d1,D1)
+	cp $(D1_SPARE_MAP) $(D1_CHANGES) $(D1_MASKS) $(HANDOFF_DIR)/d1/
+
+pin-order-d1: ; $(call handoff_make,handoff-pins,d1,D1)
+
+handoff: handoff-d1
+pin-order: pin-order-d1
+
+# ================================================================
+# Sign-off
+# ================================================================
+# D1's own checks: the released base, the masks with their bad inputs,
+# the spare map, scan shift, four-state, port skew, hold share, pin
+# orders, the proofs and the bench copy, which the sign-off runs
+d1-own-checks: d1-base d1-base-bad d1 d1-masks d1-masks-bad d1-spare-map d1-scan-shift d1-four-state d1-port-skew \
+               d1-hold-share pin-order-d1 d1-tb d1-synth d1-picture
+
+signoff-d1: d1-own-checks
+	signoff run $(D1_CONFIG) --out $(D1_SIGNOFF) -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
+	    -D design=$(D1_DESIGN) -D run=$(D1_RUN) -D run_d0=$(D0_RUN)

@@ -55,9 +55,12 @@ ROLES = [
     ("flag",         "register", "core_flop", {"D": "new:d1_rejected_next"}),
     ("flag_out",     "register", "invx2",     {"A": "qn:flag", "Y": "new:d1_rejected"}),
 
-    # STATUS bit 4 into the read value of bit 4: old | (address 1 & flag)
-    ("status_sel",   "register", "nand2x1",   {"A": "net:@address_1", "B": "new:d1_rejected", "Y": "new:d1_status_n"}),
-    ("read_4",       "register", "nand2x1",   {"A": "net:@read_4_n", "B": "new:d1_status_n", "Y": "new:d1_read_4"}),
+    # STATUS bit 4 into the read value of bit 4: old | (address 1 & read &
+    # flag), where read qualifies the term as the read values of the mux
+    # are qualified (a read access, no write, no access in core reset)
+    ("status_sel",   "register", "nand2x1",   {"A": "new:d1_rejected", "B": "net:@read", "Y": "new:d1_status_n"}),
+    ("read_4",       "register", "oai21x1",   {"A1": "net:@address_1_n", "A2": "new:d1_status_n", "B": "net:@read_4_n",
+                                               "Y": "new:d1_read_4"}),
 
     # ID bit 1 into the read value of bit 1: old | address 0
     ("id_bit_1_n",   "register", "nor2x1",    {"A": "net:@address_0", "B": "net:@read_1", "Y": "new:d1_read_1_n"}),
@@ -80,10 +83,11 @@ NAMES = {
     "@read_1_mux": "_095464_",
     "@read_4_mux": "_102350_",
     "@address_0":  "_040573_",
-    "@address_1":  "_040567_",
+    "@address_1_n": "_040568_",
     "@read_1":     "_040591_",
     "@read_4":     "_050174_",
     "@read_4_n":   "_050173_",
+    "@read":       "net11558",
     "@counter_run": "net14345",
 }
 
@@ -91,10 +95,11 @@ NAMES = {
 # that it must have
 EXPECTED = {
     "@address_0":  ("_085824_", "Y", [("_085835_", "D")]),
-    "@address_1":  ("_085818_", "Y", []),
+    "@address_1_n": ("_085819_", "Y", []),
     "@read_1":     ("_085842_", "Y", [("_095464_", "A1")]),
     "@read_4":     ("_095333_", "Y", [("_102350_", "B2")]),
     "@read_4_n":   ("_095332_", "Y", [("_095333_", "A")]),
+    "@read":       ("rebuffer11558", "Y", [("_095464_", "A2")]),
     "@counter_run": ("rebuffer14345", "Y", []),
 }
 

@@ -19,15 +19,26 @@ gds   = "$run/final/ymir_hzb.gds"
 
 # Frozen against D0's final layout: only V1 and the layers above change
 
+# The check reads a via as a shape on each of its layers, so every V1
+# via that D1 adds or takes off a cell pin counts against M1, although
+# the via's M1 enclosure lies inside the pin. The nets that D1 connects
+# anew are therefore excepted by name; make d1-masks compares M1 and
+# every layer below it as merged geometry and refuses any change there.
 [frozen]
 start  = "$run_d0/final/ymir_hzb.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M1"]
-reason = "D1 is a metal-only stepping: every cell, tap and fill of D0 and every M1 shape stay, and only V1 and the layers above change"
+except = [
+    "_000009_", "_040568_", "_040573_", "_040591_", "_050173_", "_050174_", "net11558", "net14345",
+    "d1_*", "spare_*_tie_net", "spare_*_core_flop_*_qn",
+]
+reason = "D1 is a metal-only stepping: every cell, tap and fill of D0 and every M1 shape stay, and only V1 and the layers above change; the nets that D1 connects anew gain and lose V1 vias on cell pins, whose M1 enclosures lie inside the pins' M1 shapes (make d1-masks: M1 unchanged)"
+
+# The change list's 30 routed nets and the one net that it takes off
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 31
 
 # Modes, with B0's constraints
 
