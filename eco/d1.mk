@@ -142,9 +142,11 @@ d1-scan-shift d1-four-state: d1-%: $(D1_DB) d1-rtl
 	+$(MAKE) --no-print-directory $* SCAN_NETLIST=$(D1_NETLIST) STATE_NETLIST=$(D1_NETLIST) CHECK_DIR=$(D1_CHECK_DIR) \
 	    SCAN_REPORT=$(D0_RUN)/place/reports/scan_chains.rpt DESIGN_JSON=$(D1_DESIGN)
 
+# D1 has no tree stage of its own, so the port registers and the mean are
+# read on the final layout's extracted wires, against D0's budget
 d1-port-skew: $(D1_DB)
 	@mkdir -p $(D1_CHECK_DIR) $(D1_LOG_DIR)
-	IN_DB=$(D1_DB) SDC=$(word 1,$(D0_SDCS)) SKEW_REPORT=$(D1_CHECK_DIR)/port_skew.rpt INSERTION_BUDGET=303 \
+	IN_DB=$(D1_DB) SDC=$(word 1,$(D0_SDCS)) SKEW_REPORT=$(D1_CHECK_DIR)/port_skew.rpt INSERTION_BUDGET=303 EXTRACT=1 \
 	    $(PLACE_AND_ROUTE) flow/port_skew.tcl 2>&1 | tee $(D1_LOG_DIR)/port_skew.log
 
 d1-hold-share: $(D1_DB)
