@@ -79,6 +79,36 @@ $(D1_ECO_DIR)/final.def: $(D1_ECO_DIR)/inputs.sha
 	rm -f $(D1_ECO_DIR)/scratch.def
 	mv $@.tmp $@
 
+# The script must refuse a tapped net with an M1 wire or without its
+# load and a register cluster short of a spare; the splice an M5 wire or
+# an M1 patch in a routed net and a changed net that the list lacks
+D1_ECO_BAD    := m1 load tied
+D1_SPLICE_BAD := upper pin_m1 other
+
+.PHONY: d1-eco-bad
+d1-eco-bad: $(D1_ECO_DIR)/final.def
+	@mkdir -p $(D1_RUN)/tests
+	@for fault in $(D1_ECO_BAD); do \
+	    bad=$(D1_RUN)/tests/bad_eco_$$fault; \
+	    python3 tests/cases/bad_d1_eco.py $$fault $(D0_FINAL_DEF) $$bad.def; \
+	    if python3 eco/d1_eco.py --def $$bad.def --netlist $(D0_FINAL_NETLIST) --out $$bad.out.def \
+	        --changes $$bad.csv --nets $$bad.nets > $$bad.log 2>&1; then \
+	        echo "d1-eco-bad: the ECO script passed the $$fault fault"; exit 1; fi; \
+	    cat $$bad.log; python3 tests/cases/bad_d1_eco.py --expect $$fault $$bad.log; \
+	    rm -f $$bad.def $$bad.out.def; \
+	done
+	@for fault in $(D1_SPLICE_BAD); do \
+	    bad=$(D1_RUN)/tests/bad_splice_$$fault; \
+	    patched=$(D1_ECO_DIR)/patched.def; routed=$(D1_ECO_DIR)/routed.def; \
+	    case $$fault in other) input=$$patched; patched=$$bad.def;; *) input=$$routed; routed=$$bad.def;; esac; \
+	    python3 tests/cases/bad_d1_eco.py $$fault $$input $$bad.def; \
+	    if python3 eco/d1_scratch.py splice --def $$patched --routed $$routed --nets $(D1_NETS) \
+	        --start $(D0_FINAL_DEF) --changes $(D1_ECO_DIR)/changes.csv --out $$bad.out.def > $$bad.log 2>&1; then \
+	        echo "d1-eco-bad: the splice passed the $$fault fault"; exit 1; fi; \
+	    cat $$bad.log; python3 tests/cases/bad_d1_eco.py --expect $$fault $$bad.log; \
+	    rm -f $$bad.def $$bad.out.def; \
+	done
+
 $(D1_DIR)/inputs.sha: FORCE | $(D1_ECO_DIR)/final.def
 	@mkdir -p $(D1_DIR)
 	@$(STAMP) $@ $(D1_ECO_DIR)/final.def $(word 1,$(D0_SDCS)) eco/d1_final.tcl flow/merge_gds.py flow/layout_image.tcl \
@@ -176,7 +206,7 @@ pin-order: pin-order-d1
 # D1's own checks: the released base, the masks with their bad inputs,
 # the spare map, scan shift, four-state, port skew, hold share, pin
 # orders, the proofs and the bench copy, which the sign-off runs
-d1-own-checks: d1-base d1-base-bad d1 d1-masks d1-masks-bad d1-spare-map d1-scan-shift d1-four-state d1-port-skew \
+d1-own-checks: d1-base d1-base-bad d1 d1-eco-bad d1-masks d1-masks-bad d1-spare-map d1-scan-shift d1-four-state d1-port-skew \
                d1-hold-share pin-order-d1 d1-tb d1-synth d1-picture
 
 signoff-d1: d1-own-checks

@@ -361,7 +361,7 @@ def main():
             if pin in OUTPUTS and old is not None:
                 fail("output %s/%s already drives %s" % (inst, pin, old))
             if pin not in OUTPUTS and old != ties[side]:
-                fail("input %s/%s is on %s, not on its tie net" % (inst, pin, old))
+                fail("input %s/%s is on %s, not on its tie net" % (inst, pin, old or "no net"))
             move(inst, pin, old, new)
             records.append({"kind": "spare", "role": role, "cluster": where[side], "cell": inst,
                             "master": layout.cells[inst][0], "pin": pin, "old_net": old or "", "new_net": new})

@@ -219,7 +219,10 @@ def splice(args):
             fail("%s was not routed" % name)
         layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", wiring))
         vias = set(re.findall(r"\) (VIA\w+)", wiring))
-        wires_m1 = re.findall(r"(?:ROUTED|NEW) M1 (?:\( [^)]* \) ){2}", wiring)
+        # on M1 only a via onto a pin: a point followed by a via name
+        wires_m1 = [statement for statement in re.split(r"\bNEW\b|\+ ROUTED", wiring)
+                    if statement.strip().startswith("M1 ")
+                    and not re.fullmatch(r"M1 \( -?\d+ -?\d+ \) VIA\w+\s*;?", statement.strip())]
         if layers - ROUTED_LAYERS - {"M1"} or vias - ROUTED_VIAS or wires_m1:
             problems.append("%s uses %s" % (name, " ".join(sorted((layers - ROUTED_LAYERS - {"M1"}) |
                                                                   (vias - ROUTED_VIAS))) or "a wire on M1"))
