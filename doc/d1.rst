@@ -49,7 +49,12 @@ block performs the write. When a clear and a rejection's count fall on one
 edge, the clear wins, as for every counter (interface, section 6): the
 rejection is lost from the flag as from ERRORS. After any mix of rejected
 completions and clears, STATUS bit 4 is therefore 1 exactly when ERRORS has
-counted a rejected completion since the last clear or core reset.
+counted a rejected completion since the last clear or core reset. This is
+the rule as seen at the ports, where the ring crossing hides the core cycle
+of a write. The clear that meets a rejection on one edge is performed two
+cycles after the completion is accepted, and a clear performed in the cycle
+of the acceptance itself acts before the count, so that ERRORS and the flag
+both read 1 afterwards.
 
 The rules are given in the table below.
 

@@ -210,6 +210,9 @@ Address Name         Access Content
 0x01C   RAW_TILES    RO     Tiles classified raw
 0x020   SCRATCH      RW     Free for software
 0x024   CONTROL      WO     Bit 0: write 1 to clear the six counters; reads 0
+0x000   ID           RO     D1 only: 0x485A4202
+0x004   STATUS       RO     D1 only: bit 4 rejected (sticky), bits 3:0 as above
+0x024   CONTROL      WO     D1 only: bit 0 also clears STATUS bit 4
 ======= ============ ====== ==================================================
 
 The counters wrap at 2^32. STATUS bit 0 is high while a command's tiles are
@@ -219,6 +222,13 @@ that have not completed (0 to 2). A tile that hits a line with its error flag
 counts in TILES only. A tile whose depth read fails counts in its class.
 COMMANDS and ERRORS count a command when its completion is accepted on
 ``rop_done``.
+
+D1 only: STATUS bit 4 is set when a completion with status bit 6 is
+accepted on ``rop_done`` and stays set until a CONTROL write with bit 0 or a
+core reset clears it. It moves at the clock edges at which ERRORS counts and
+clears, so after any mix of rejected completions and clears it is 1 exactly
+when ERRORS has counted a rejected completion since the last clear or core
+reset. Ring reset leaves it (D1 stepping specification, section 2).
 
 6 Outcome where requests meet
 =============================
@@ -247,6 +257,8 @@ A command that writes what it reads  In A0 and B0 its depth or metadata reads ma
 Overlapping commands and errors      Each of the two command slots keeps its own error
                                      bits, and every read and write carries its slot.
 Counter clear and increment          Clear wins; the increment of that cycle is lost.
+Clear and rejection flag (D1)        The flag follows ERRORS: a rejection whose count
+                                     a clear wins over is lost from both.
 Register access in core reset        ERROR response, no register changed.
 Register access in ring reset        The ring node ignores ``ring_in`` and holds
                                      ``ring_out_valid`` low. An access in the crossing is
