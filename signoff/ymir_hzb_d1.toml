@@ -153,10 +153,6 @@ module = "hzb_reset_sync"
 reason = "unchanged from B1's RTL, whose mutants stand"
 
 [[mutants.keep]]
-module = "hzb_clock_gate"
-reason = "unchanged from B1's RTL, whose mutants stand"
-
-[[mutants.keep]]
 module = "hzb_walker"
 reason = "unchanged from B1's RTL, whose mutants stand"
 
