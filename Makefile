@@ -397,5 +397,6 @@ signoff-b0: b0 b0-check b0-equiv-chain b0-equiv-chain-bad b0-generated pin-order
 	    -D design=$(DESIGN_JSON) -D run=$(RUN) -D run_b0=$(B0_RUN)
 
 # Every level, one whole sign-off at a time: B1 first, since it needs
-# B0's layout only, and D0, which builds from its own RTL copy, last
-signoff: signoff-b1 signoff-a0 signoff-b0 signoff-fast signoff-d0
+# B0's layout only, then D0, which builds from its own RTL copy, and
+# D1, which starts from D0's final layout
+signoff: signoff-b1 signoff-a0 signoff-b0 signoff-fast signoff-d0 signoff-d1

@@ -381,3 +381,44 @@ B0's constraint files (``constraints/b0/``). The spare-cell map
 for a spare flop its ``clock``, ``chain`` and ``position``, for
 the metal-only stepping D1 that may follow D0 and change V1 and the layers
 above it alone.
+
+14 D1 stepping
+==============
+
+D1 (``ymir_hzb_d1``) is D0 with a metal-only change: every cell, tap, fill
+and M1 shape of D0 stays, and V1, M2, V2, M3, V3 and M4 are new masks
+(Ymir-HZB D1 stepping, section 4). Its ports, pins and their order, outline,
+power grid and feed points, clock tree, scan chains, port budgets and
+throughput are D0's, and its views take D0's place in the partition. The
+table below lists what D1 changes for the ROP's driver and software.
+
+=========================== ===============================================
+Item                        D1
+=========================== ===============================================
+ID                          0x485A4202 (D0, B1 and earlier: 0x485A4201)
+STATUS bit 4 (REJECTED)     1 once a completion with status bit 6 has been
+                            accepted on ``rop_done``, until a CONTROL
+                            write with bit 0 or a core reset; ring reset
+                            leaves it (D0: reads 0)
+CONTROL bit 0               clears the six counters and STATUS bit 4
+                            together
+Clear and rejection         bit 4 and ERRORS' count of rejections agree
+                            after any mix of the two
+Completion status           unchanged; ``rop_done_status`` as in D0
+Views                       ``make handoff-d1`` into ``build/handoff/d1/``,
+                            with the change list, the changed masks and the
+                            spare-cell map with the taken spares marked
+=========================== ===============================================
+
+Software that waits for STATUS to read 0 before it sends the next command
+must mask bit 4 on D1, since the bit stays set after a rejection. An idle
+block reads bits 1:0 at 0. Bit 4 has a meaning only where ID reads
+0x485A4202, and a driver that also runs on D0 or B1 reads ID first. The
+only way to clear bit 4 without a core reset also clears the counters, so
+software that keeps running counts reads them before the clear. D1's timing
+models, abstract, parasitics and constraints come from its own layout with
+D0's constraint files, so the partition takes D1's views in place of D0's
+(the new wires load one register output of the command unit, whose port
+path to ``rop_done_status[6]`` is timed in D1's views). The masks below V1
+are D0's, whose digests ``eco/d0_released.toml`` holds, and ``masks.csv``
+in the hand-off lists every layer with its state.

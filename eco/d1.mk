@@ -56,6 +56,9 @@ D1_NETS     := $(D1_ECO_DIR)/nets.txt
 
 d1_timed = start=$$(date +%s); $(1); echo "$(2) took $$(( $$(date +%s) - start )) s" | tee $(D1_LOG_DIR)/$(2).time
 
+# The synthesis of the patched copy runs in a make whose RUN is D1's own
+# folder, where the flow's final stage would name D1's layout too
+ifneq ($(RUN),$(D1_RUN))
 $(D1_ECO_DIR)/inputs.sha: FORCE | d1-base
 	@mkdir -p $(D1_ECO_DIR)
 	@$(STAMP) $@ $(D0_FINAL_DEF) $(D0_FINAL_NETLIST) eco/d1_eco.py eco/d1_scratch.py eco/d1_route.tcl tools/tools.mk \
@@ -128,6 +131,8 @@ $(D1_DB): $(D1_DIR)/inputs.sha
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(D1_DEF) OUT_PNG=$(D1_PNG) \
 	    openroad -exit -no_splash -threads $(THREADS) flow/layout_image.tcl > $(D1_LOG_DIR)/image.log 2>&1
 	mv $@.tmp $@
+
+endif
 
 d1: $(D1_DB)
 
@@ -207,8 +212,22 @@ pin-order: pin-order-d1
 # the spare map, scan shift, four-state, port skew, hold share, pin
 # orders, the proofs and the bench copy, which the sign-off runs
 d1-own-checks: d1-base d1-base-bad d1 d1-eco-bad d1-masks d1-masks-bad d1-spare-map d1-scan-shift d1-four-state d1-port-skew \
-               d1-hold-share pin-order-d1 d1-tb d1-synth d1-picture
+               d1-hold-share pin-order-d1 d1-tb d1-synth d1-picture d1-mutants d1-equiv-chain d1-equiv-chain-bad
 
 signoff-d1: d1-own-checks
 	signoff run $(D1_CONFIG) --out $(D1_SIGNOFF) -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
 	    -D design=$(D1_DESIGN) -D run=$(D1_RUN) -D run_d0=$(D0_RUN)
+include eco/d1_proofs.mk
+
+# ================================================================
+# CI
+# ================================================================
+# The patched model's self-test and case check, D1's bench, coverage and
+# the sign-off's mutants, and the masked RTL proof with one planted
+# change. The planted mutants of the change (make d1-mutants, 10 minutes)
+# and the other two planted changes of the proof run with D1's own checks.
+.PHONY: ci-d1
+ci-d1: d1-model-test d1-bench d1-equiv-masked
+	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) d1-equiv-masked-bad D1_MASKED_CASES=d1_proof_elsewhere
+
+ci: ci-d1
