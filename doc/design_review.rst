@@ -701,3 +701,213 @@ E22. The table below lists both with their fixes and covers.
      - The map gives each spare flop's clock port, chain and place in the
        chain, traced in the final layout.
      - ``make d0-spare-map``
+
+8 D1 stepping
+=============
+
+The D1 plan (section 14 of the architecture plan) was read before any D1
+work by a review that had only the requirements and the plan, and it found
+R25 to R28. The D1 stepping specification written from the fixed plan was
+then read the same way, with the requirements, the plan and that
+specification only, and the reading added E23 to E32. The table below lists
+both with their fixes and covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R25
+     - The ECO took the flag's set term from the ``rop_done_valid``
+       register, so a rejected completion held off by ``rop_done_ready``
+       set the flag early. The fallback chain held the new logic's
+       outputs, so every link passed and none compared the new cone with
+       the RTL. It also failed a correct D1, because the held ID gates
+       made read-data bits 0 and 1 constant.
+     - serious
+     - The set term is the registered ERRORS increment gated by bit 6 of
+       the completion delayed to the same cycle, so it follows the
+       accepted handshake, and a completion held off leaves the flag
+       unchanged (D1 stepping specification, sections 2.1 and 3). The
+       proofs are given in section 7 (E24).
+     - ``make d1-equiv-chain`` (link b compares the new cones with the
+       RTL's, and ``d1-equiv-chain-bad`` plants this set term); the
+       ring run's ``flag_hold`` group; planted mutants ``set_valid`` and
+       ``set_offer``
+   * - R26
+     - No routed database is committed, so make rebuilds D0 before the
+       ECO. A rebuild that moved one register-block cell by a site would
+       put D1's V1 vias on rebuilt pins, and the frozen check and the GDS
+       comparison, both against that rebuild, would pass while the wafers
+       carry the released base masks.
+     - serious
+     - Digests of D0's released final DEF and of each GDS layer up to M1,
+       taken over the GDS hierarchy, are committed, and ``make d1-base``
+       stops the build when the rebuilt D0 differs (section 4.2).
+     - ``make d1-base`` and ``d1-base-bad`` (a cell moved by one site, an
+       M1 box added)
+   * - R27
+     - A tie cell joined to a spare's input by an M1 segment, or a live
+       net with an M1 wire at a pin that moves, could be cut only on M1,
+       which D1 keeps.
+     - minor
+     - D0's router drew signals on M2 to M7 and its spare-cell map
+       refused an M1 signal wire. The ECO script checks every pin that it
+       cuts or joins for an M1 wire, and ``make d1-masks`` fails when a
+       layer up to M1 differs as merged geometry (sections 4.1, 4.3
+       and 5).
+     - ``make d1-eco-bad`` (an M1 wire on a tapped net, an M1 patch in a
+       routed net); ``make d1-masks`` and ``d1-masks-bad``
+   * - R28
+     - A set term taken from the unregistered ``rop_done_ready`` makes
+       the flag's flop a port register, and a spare whose leaf arrives
+       outside the port-register window fails the port-skew reading,
+       which no tree change may mend.
+     - minor
+     - Every set and clear term comes from a register of D0 (status bit 6
+       on offer, the ERRORS increment and the counter clear), so the flag
+       and its delay line are no port registers (sections 3 and 4.3).
+     - ``make d1-port-skew`` on D1's extracted layout (every port
+       register within 13.1 ps of the mean); the sign-off's clock check
+   * - E23
+     - The specification places the clear-versus-rejection race on
+       internal edges. The count falls at the end of cycle t + 3 after
+       the handshake, and the clear after the cycle in which the register
+       block performs the write, which the asynchronous ring hides from
+       the ports. Read literally, the plan's test (a clear in the cycle
+       of the completion) is wrong by the specification, since that
+       clear acts three edges before the count and leaves bit 4 and
+       ERRORS at 1. A netlist bench cannot probe the spare flops either.
+     - serious
+     - Section 6 of the interface specification states the outcome at
+       the ports. For a rejected completion accepted while a CONTROL
+       clear is in flight, STATUS bit 4 and the rejections in ERRORS
+       agree afterwards (both 0 or both 1), and either outcome may
+       occur. The plan's test becomes a sweep.
+     - the ring run's ``flag_sweep`` group (52 acceptances around a
+       clearing write, exactly one change from lost to counted); planted
+       mutants ``set_wins`` and ``clear_late``
+   * - E24
+     - The specification states none of the three proofs, and the plan's
+       fallback does not hold. Its cone link starts at tapped D0 nets
+       (``xaddr != 1``, the run term, bits 1 and 4 before their last
+       gate) that have no RTL counterpart and enter as free inputs, so a
+       script that tapped ``xaddr == 1`` instead passes every link, the
+       first holding the flag at 0. Holding the ID select off also
+       leaves ID reads of every other bit unproved.
+     - serious
+     - The specification states the proofs. The direct proof of D1's
+       final netlist is run first and ends with no answer, as D0's does,
+       so the chain stands in. Its cone link runs back to registers and
+       ports, its first link holds the new logic's inputs (the ID-row
+       select and the flag) so that every output is compared, and the
+       masked RTL proof masks ID bits 1:0 on ID reads and bit 4 on
+       STATUS reads only.
+     - D1 stepping specification, section 7; ``make d1-equiv-chain``
+       and ``d1-equiv-chain-bad`` (the cones are cut at registers and
+       ports, not at tapped nets)
+   * - E25
+     - Every listed test accepts one completion alone, and
+       ``rop_done_status[6]`` then holds its value for several cycles on
+       both sides of the handshake. A delay line one stage short or long
+       in the RTL still sets the flag in every such test, and the masked
+       RTL proof cannot see bit 4, so the mutants drawn in the change
+       would survive.
+     - serious
+     - The tests add two completions accepted on consecutive edges with
+       bit 6 differing, in both orders, and an ordinary completion
+       accepted with a rejected one held off right behind it.
+     - the ring run's ``flag_hold``, ``flag_after``, ``flag_alone`` and
+       ``flag_stream`` groups; planted mutants ``set_stage_early`` and
+       ``set_stage_late``
+   * - E26
+     - Section 5 of the interface specification still gives ID as
+       0x485A4201, STATUS without bit 4 and CONTROL bit 0 as clearing
+       the six counters only, and section 6 has no row for the flag. A
+       bench written from the interface specification, which the
+       requirements make the document to verify from, would expect D0's
+       values from D1.
+     - minor
+     - The register table gives D1's ID and STATUS bit 4 for
+       ``ymir_hzb_d1``, CONTROL bit 0 clears the flag as well, and
+       section 6 gains the flag's row (E23).
+     - interface specification, sections 5 and 6; every register check
+       of D1's bench expects ID 0x485A4202
+   * - E27
+     - Software written for D0 that waits for STATUS to read 0 before
+       the next command, or that matches ID against 0x485A4201, hangs or
+       stops on D1 after one rejected command. Bit 4 stays set until a
+       clear, and that clear also empties the counters. Nothing tells
+       the integrator or the driver writer.
+     - minor
+     - The integration notes state that bit 4 is sticky, that an idle
+       block reads bits 1:0 at 0, that bit 4 means something only where
+       ID reads 0x485A4202, and that its clear also clears the six
+       counters.
+     - integration notes, section 14; the bench expects STATUS 0x10
+       at the end of the runs with counted rejections
+   * - E28
+     - The specification gives no hold or transition figure for the
+       change and no rule for mending it. The path from ``reject_1``
+       through one inverter to ``reject_2`` is the change's shortest,
+       and the plan mends short paths with spare buffers or inverter
+       pairs, but cluster 38 already gives up three flops and eight
+       gates and what is left there is not stated. The 40 um stretch
+       is not derived against 110 ps.
+     - minor
+     - The specification gives hold at FF and transition for the new
+       nets, names the spares left for mends, and gives the stretch
+       from the measured transitions of the first layouts.
+     - D1 stepping specification, section 6; the sign-off's hold and
+       transition checks
+   * - E29
+     - The inverter taken in cluster 34 loads the QN pin of the
+       ``rop_done_status[6]`` register, a port register of the ROP link,
+       so its clock-to-pin path changes against the 400 ps output
+       budget. The specification discusses the port window only for the
+       flag's flops.
+     - minor
+     - The specification names this port path among the changed paths,
+       and its output budget is read before and after the change.
+     - the sign-off's slack check with the port budgets; the D1 stage's
+       report of paths through the changed nets
+   * - E30
+     - The splice fails on a spliced net above M4 but not on one that
+       uses M1, and the router's pin access can draw an M1 patch or place
+       a V1 whose M1 enclosure runs past the end of the pin. The frozen
+       check lists the changed nets as exceptions on M1, so only
+       ``make d1-masks`` would see such a shape, late and with no bad
+       case run.
+     - minor
+     - The splice fails on any M1 shape of a spliced net other than a V1
+       enclosure inside the cell pin's M1 shape, and the frozen
+       exception covers only those enclosures.
+     - ``make d1-eco-bad`` (the splice refuses an M1 patch);
+       ``make d1-masks-bad`` (an M1 box refused)
+   * - E31
+     - After a tool update or a different thread count,
+       ``make d1-base`` stops as it should, but D1 then cannot be built
+       at all, since no routed database is committed. The specification
+       does not state the tool versions and thread counts with which D0
+       reproduces its digests.
+     - minor
+     - The specification names the tool versions (``tools/README.rst``)
+       and the thread count of 8 with which D0 reproduces its digests.
+       On a mismatch the build stays stopped until that toolchain is
+       restored, since no other D0 matches the wafers.
+     - D1 stepping specification, section 4.2; ``make d1-base-bad``
+   * - E32
+     - The specification names the change list, the mask list and the
+       marked spare-cell map, but not D1's own views. An integrator
+       left with D0's Liberty, LEF and SPEF would time the new port
+       load of E29 wrongly, and the mask shop is not told which masks
+       are D0's reused ones.
+     - minor
+     - A hand-off section lists D1's views replacing D0's, the new masks
+       (V1, M2, V2, M3, V3 and M4) and the reused masks with D0's
+       digests, and refers to the software notes of E27.
+     - integration notes, section 14; ``make handoff-d1``
