@@ -206,3 +206,107 @@ The sign-off's frozen check reads a via as a shape on each of its layers,
 so the V1 vias that D1 adds to or takes off cell pins count against M1. The
 nets that D1 connects anew are listed under the check's exceptions with
 that reason, and the merged-geometry comparison above stands for M1.
+
+6 Timing of the new paths
+=========================
+
+Every new path starts and ends at a register of the core clock. The delay
+line's three stages and the flag are timed like any register, and the read
+terms enter read-data bits 1 and 4 one gate (bit 1) or two gates (bit 4)
+ahead of their AO32 gates. The table below gives the tightest path through
+each group of D1's nets on D1's final layout, from the D1 stage's report of
+paths through the rerouted nets (``reports/d1_nets.rpt``, the router's
+extraction, hold at the fast corner with 10 ps of uncertainty).
+
+=========================================== ============ ============
+Paths through                               Setup, SS    Hold, FF
+=========================================== ============ ============
+Address terms to read-data bits 1 and 4     +125.7 ps    +74.5 ps
+Delay line, stage to stage                  +403.5 ps    +31.6 ps
+Flag set, hold and clear terms to its D     +457.6 ps    +44.0 ps
+Status flop's QN to ``rop_done_status[6]``  +272.8 ps    --
+Spare flops' QN to the next scan input      --           +19.2 ps
+=========================================== ============ ============
+
+The shortest new path, from ``reject_1`` through one inverter to
+``reject_2``, meets hold with 31.6 ps to spare, so no hold buffer was
+needed. The scan paths out of the taken flops keep D0's wires to the next
+scan input and gain only the new loads. The one long wire, from cluster 34
+to cluster 38, read 178 ps of transition at its end with one INVx2 in the
+first layout and 115 ps with one relay half way. With a buffer in each
+cluster on the way no stretch is longer than 40 um, and every net of D1
+stays under the 110 ps limit. The spares left for a later mend are every
+spare of clusters 34 to 37 not in the table of section 4.3 and, in
+cluster 38, three BUFx2, two AOI21, one OAI21, one AOI22, one XOR2 and one
+core flop.
+
+7 Proofs
+========
+
+Three proofs cover the change.
+
+* The patched RTL equals B1's patched RTL with ID bits 1:0 on ID reads and
+  STATUS bit 4 on STATUS reads masked to 0 in both, which shows that
+  nothing else changed (``make d1-equiv-masked``). Three planted changes
+  elsewhere (a SCRATCH bit, the ID bit next to the mask, the input of the
+  ERRORS count) are each found (``d1-equiv-masked-bad``).
+* D1's final netlist is compared with the patched RTL by the sign-off's
+  equivalence check, register by register with the scan enable at 0, and
+  the taken spare flops pair with ``reject_delay`` and ``rejected``.
+* The direct proof of D1's final netlist by the project's equivalence tool
+  ends with no answer, as D0's does, because the registers behind the
+  clock tree's copies of the clock gates find no partner. The chain of the
+  D1 plan stands in (``make d1-equiv-chain``): D1's synthesized netlist
+  against its RTL; D1's final netlist against D0's with the new logic's
+  inputs held inactive (the ID-row select and the flag at 0, the taken
+  flops' D tied as in D0), so that every output is compared and no output
+  of the new logic is held (design review, R25); the new cones in D1's
+  netlist, from registers and ports to the taken flops' D pins and to
+  read-data bits 0, 1 and 4, against the same cones of the synthesized
+  RTL; and D0's released links. Each link finds its planted wrong
+  connection (``d1-equiv-chain-bad``), the flag's set term taken from
+  ``rop_done_valid`` among them.
+
+8 Verification
+==============
+
+D1's bench is B1's locked bench with ``eco/d1_tb.patch``, and D1's model is
+B1's with ``eco/d1_model.patch``. Every register check expects ID
+0x485A4202, and STATUS is expected to read 0x10 wherever a rejected command
+has been counted since the last clear or core reset. The ring run takes
+``tests/cases/d1``, which holds B1's ring commands unchanged beside the D1
+groups listed below, so the design keeps B1's twelve runs.
+
+================ =============================================================
+Group            Check
+================ =============================================================
+``flag_hold``    a write-error completion taken, a rejection behind it held
+                 off by ``rop_done_ready``: bit 4 reads 0 while ERRORS is 1,
+                 then 1 with ERRORS at 2 once it is taken
+``flag_after``   a rejection taken with a read error held behind it: bit 4
+                 reads 1
+``flag_alone``   read error, write error and both, taken back to back: bit 4
+                 reads 0 with ERRORS at 3
+``flag_control`` CONTROL writes of 0xFFFFFFFE and 0, and writes to STATUS
+                 and ERRORS, leave the flag; CONTROL writes of 1 and
+                 0xFFFFFFFF clear it
+``flag_ring``    after a ring reset, STATUS read at the first edge that the
+                 ring master may send still reads 0x10
+``flag_core``    core reset after a counted rejection, during a held one,
+                 one cycle after one is taken, and with a ring reset; STATUS
+                 read from the first ring edge after ``core_rst_n`` rises
+                 reads 0
+``flag_stream``  ten mixed completions under random ready, bit 4 checked on
+                 every read
+``flag_sweep``   52 acceptances one core cycle apart around a clearing
+                 CONTROL write: bit 4 follows ERRORS' count in each, with
+                 exactly one change from lost to counted
+================ =============================================================
+
+Fourteen planted mutants of the change (``tests/cases/d1_mutants``: the ID
+bits, bit 4's position, the delay one stage short and long, the set term
+from the completion on offer, from ``rop_done_valid`` and from bit 5, the
+clear dropped, late and taken from any CONTROL write, the set winning over
+the clear, the core reset dropped and a ring reset clearing the flag) are
+each caught by a run (``make d1-mutants``). The sign-off's mutants are drawn
+in the register block and the modules that the check can't keep out.

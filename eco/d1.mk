@@ -114,7 +114,7 @@ d1-eco-bad: $(D1_ECO_DIR)/final.def
 
 $(D1_DIR)/inputs.sha: FORCE | $(D1_ECO_DIR)/final.def
 	@mkdir -p $(D1_DIR)
-	@$(STAMP) $@ $(D1_ECO_DIR)/final.def $(word 1,$(D0_SDCS)) eco/d1_final.tcl flow/merge_gds.py flow/layout_image.tcl \
+	@$(STAMP) $@ $(D1_ECO_DIR)/final.def $(D1_ECO_DIR)/changes.csv $(word 1,$(D0_SDCS)) eco/d1_final.tcl flow/merge_gds.py flow/layout_image.tcl \
 	    flow/feeds.py flow/check_macros.tcl flow/report_paths.tcl flow/libraries.tcl tools/tools.mk \
 	    -- $(CELL_LIBS) $(FAST_CELL_LIBS) $(CELL_GDS) $(MACRO_GDS)
 

@@ -410,7 +410,7 @@ def main():
     with open(args.changes, "w", newline="") as out:
         out.write("# D1 change list, written by eco/d1_eco.py from D0's final DEF. Do not edit.\n")
         writer = csv.DictWriter(out, fieldnames=["kind", "role", "cluster", "cell", "master", "pin", "old_net",
-                                                 "new_net"])
+                                                 "new_net"], lineterminator="\n")
         writer.writeheader()
         writer.writerows(records)
     with open(args.nets, "w") as out:

@@ -34,11 +34,11 @@ except = [
 ]
 reason = "D1 is a metal-only stepping: every cell, tap and fill of D0 and every M1 shape stay, and only V1 and the layers above change; the nets that D1 connects anew gain and lose V1 vias on cell pins, whose M1 enclosures lie inside the pins' M1 shapes (make d1-masks: M1 unchanged)"
 
-# The change list's 30 routed nets and the one net that it takes off
+# The change list's 31 routed nets and the one net that it takes off
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 31
+max    = 32
 
 # Modes, with B0's constraints
 
