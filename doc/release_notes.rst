@@ -599,3 +599,32 @@ stay open as in release 1.3, with the items of sections 2.4, 3.4 and 4.4
 other than ``b1-formal-chain`` and the fast grade's unfinished sign-off,
 which run 32 closed. The metal-only stepping D1 that D0's spares serve
 has not been built, so no spare cell has been used in a fix.
+
+6 Release 1.5 in preparation: the D1 stepping
+=============================================
+
+D1 (``ymir_hzb_d1``) is the first stepping of D0 with frozen base layers
+(D1 stepping specification). It changes V1 to M4 on 18 of D0's spare cells
+and three pins of existing cells, so that STATUS bit 4 becomes a sticky
+rejection flag and ID reads 0x485A4202. D1 starts from D0's released
+layout, whose digests are committed, and its change list, changed masks and
+marked spare-cell map go into the hand-off. The design review's section 8
+lists the faults that the reviews of the plan and of the specification
+found.
+
+D1 was signed off in run 35 (commit ``d588791``), after run 33 had found a
+missing read qualifier in the bit-4 term and run 34 a goal set one net
+short (run record, D1 runs 33 to 35). The table below lists the whole
+sign-off runs.
+
+===== ============ ========= ================================================ ================ ==================
+Run   Level        Commit    Command                                          Final DEF        Verdict
+===== ============ ========= ================================================ ================ ==================
+34    D1           e83acfd   ``signoff run ... ymir_hzb_d1.toml --record``     ``0393ff33...``  SIGNOFF FAIL, goal
+35    D1           d588791   ``signoff run ... ymir_hzb_d1.toml --record``     ``0393ff33...``  SIGNOFF PASS, 30
+===== ============ ========= ================================================ ================ ==================
+
+Release 1.5 is one ``make signoff SIGNOFF_FLAGS=--release`` of all six
+levels in a clean clone of the release commit, then ``make handoff`` in the
+same clone. It has not been run.
+

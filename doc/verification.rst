@@ -294,3 +294,44 @@ it holds 0 after its first clock and drives only the next flop's scan
 input. It reaches no output while ``scan_en`` is 0, so the equivalence
 proofs hold without it, and the scan shift and the four-state run treat
 it as any other flop of its chain.
+
+6 D1 stepping
+=============
+
+D1's bench and model are B1's with D1's patches after them, and D1's
+groups of checks ride in the ring run (D1 stepping specification, section
+8). The run record of D1 (runs 33 to 35) gives the results. D1's own checks
+are listed below.
+
+============================ =======================================================
+Check                        Content
+============================ =======================================================
+``d1-model-test``            the patched model's self-test and D1's case file
+``d1-bench``                 the twelve runs, coverage and the sign-off's mutants
+``d1-mutants``               14 planted mutants of the change, each caught by a run,
+                             and the unmutated copy passing
+``d1-base``                  the rebuilt D0's DEF and 20 base layers equal to the
+                             released digests; ``d1-base-bad`` plants a moved cell
+                             and an M1 box
+``d1-eco-bad``               six planted faults of the ECO script's and the
+                             splice's inputs, each refused
+``d1-masks``                 only V1 to M4 changed against D0, as merged geometry;
+                             ``d1-masks-bad`` plants V1 and M2 shapes, an M1 box
+                             and a V1 cut inside a pin
+``d1-equiv-masked``          D1's RTL against B1's with ID bits 1:0 and STATUS
+                             bit 4 masked; ``-bad`` plants three changes elsewhere
+``d1-equiv-chain``           the final netlist against the RTL in links;
+                             ``-bad`` plants a wrong connection in each link
+``d1-scan-shift``            shift through all eight chains of D1's netlist
+``d1-four-state``            no unknown control output after both resets, on D1's
+                             RTL and final netlist
+``d1-port-skew``             port registers and mean on the extracted final layout
+``d1-spare-map``             the spare-cell map with the 18 taken spares marked
+``d1-hold-share``            hold buffers under 8% of the cell area
+============================ =======================================================
+
+The sign-off's mutants of D1 are drawn in the register block and the
+modules that the check can't keep out. They pass at the bars (26 of 30 and
+14 of 20 in control), and the ten survivors lie outside the change: six in
+the crossing's settle logic after a core reset, which no legal stimulus
+reaches, and four that show only after 2^16 or 2^24 counts of a counter.

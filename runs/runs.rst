@@ -418,3 +418,34 @@ this folder.
      - 0
      - 80,474 placed
      - 60.9%
+   * - 33 (D1)
+     - ``d58ffd4``
+     - ECO on D0's final layout; frozen, equivalence, slack and electrical
+       only: equivalence failed on ``u_csr.xrdata[4]``
+     - +48.4 (layout)
+     - 0
+     - +7.1 (layout)
+     - --
+     - 0
+     - 0 cells added, 18 spares taken
+     - 60.9%
+   * - 34 (D1)
+     - ``e83acfd``
+     - sign-off, failed on the goal ``nets_rerouted`` (32 against 31)
+     - +59.7
+     - 0
+     - +7.1 (10 ps)
+     - --
+     - 0
+     - 0 cells added, 18 spares taken
+     - 60.9%
+   * - 35 (D1)
+     - ``d588791``
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +59.7
+     - 0
+     - +7.1 (10 ps)
+     - --
+     - 0
+     - 0 cells added, 18 spares taken
+     - 60.9%

@@ -65,6 +65,22 @@ ymir_hzb_d0,setup_slack_ns,0.059704
 ymir_hzb_d0,synth_cells,64531
 ymir_hzb_d0,timed_endpoints,83322
 ymir_hzb_d0,wire_length_um,527422
+ymir_hzb_d1,bench_cycles,11385
+ymir_hzb_d1,bench_plane_tiles_per_kcycle,993
+ymir_hzb_d1,bench_raw_tiles_per_kcycle,250
+ymir_hzb_d1,cell_area_um2,13755.1
+ymir_hzb_d1,core_area_um2,33180.1
+ymir_hzb_d1,die_area_um2,34217.5
+ymir_hzb_d1,excepted_endpoints,444
+ymir_hzb_d1,exceptions,16
+ymir_hzb_d1,hold_slack_ns,0.007139
+ymir_hzb_d1,max_delays_ns,10.8888
+ymir_hzb_d1,period_ns,0.8888
+ymir_hzb_d1,power_mw,81.3312
+ymir_hzb_d1,setup_slack_ns,0.059704
+ymir_hzb_d1,synth_cells,64624
+ymir_hzb_d1,timed_endpoints,83330
+ymir_hzb_d1,wire_length_um,527851
 ymir_hzb_fast,bench_cycles,11657
 ymir_hzb_fast,bench_plane_tiles_per_kcycle,993
 ymir_hzb_fast,bench_raw_tiles_per_kcycle,250
