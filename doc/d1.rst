@@ -123,7 +123,10 @@ not have (design review, R26). The digests of D0's released final DEF
 ``eco/d0_released.toml``, and ``make d1-base`` stops the build when the
 rebuilt D0 differs from them. A layer's digest is taken over the GDS
 hierarchy (each cell's shapes on the layer and its placed children), so it
-does not depend on the order in which the file was written.
+does not depend on the order in which the file was written. D0 reproduces
+these digests with the tool versions of ``tools/README.rst`` at eight
+threads. On a mismatch the build stays stopped until that toolchain is
+restored, since no other D0 matches the wafers.
 
 4.3 Spares taken
 ----------------
