@@ -222,7 +222,8 @@ check will hold them (design review, R18). Every cell pin of the kit is an
 M1 shape reached by a V1 via, and a spare gate's output has no net, wire or
 via in D0. Using a spare gate therefore needs a new V1 onto its output and
 moved V1 vias at its inputs, so a rule that started above V1 would leave
-only the spare flops usable.
+only the spare flops usable. The D1 stepping specification describes the
+first such stepping, which takes 18 of the spares.
 
 8 Targets
 =========
