@@ -2,14 +2,16 @@
 # ----------------------------------------------------------------
 # equiv_job.py  Inputs and job file of the equivalence check
 # ----------------------------------------------------------------
-"""Usage: equiv_job.py --netlist NET.v (--stages DIR | --golden GOLD.v) --folder DIR
+"""Usage: equiv_job.py --netlist NET.v (--stages DIR | --golden GOLD.v) --folder DIR [--reset]
 
 Lays out the folder that eqcheck runs in: in/netlist.v (a copy of the
 layout netlist without the scan outputs, which the RTL ties low), the
 synthesis stages as hints, and job.yaml. The reference in/reference.v is
 written beforehand by 'gatesyn ref --remove-port scan_out', and its box
 file serves both sides. With --golden the golden is another layout
-netlist, copied the same way, in place of the reference.
+netlist, copied the same way, in place of the reference. With --reset
+both designs start from the two resets held for three ticks (mode reset)
+instead of any power-up of the candidate (mode replace).
 """
 
 import argparse
@@ -21,6 +23,7 @@ import sys
 REMOVED_PORTS = ["scan_out"]
 CLOCKS = ["core_clk", "ring_clk"]
 CONSTANTS = {"scan_en": 0}
+RESETS = ["core_rst_n", "ring_rst_n"]
 WALL_SECONDS = 1800
 
 
@@ -51,6 +54,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--top", default=os.environ.get("TOP", "ymir_hzb"))
     parser.add_argument("--threads", default=os.environ.get("THREADS", "8"))
+    parser.add_argument("--reset", action="store_true")
     args = parser.parse_args()
 
     folder = os.path.realpath(args.folder)
@@ -81,8 +85,13 @@ def main():
         "verilog_design1_top: '%s'" % args.top,
         "verilog_design2_top: '%s'" % args.top,
         "liberty_files: %s" % quoted(libraries),
+    ] + ([
+        "mode: reset",
+        "reset: {%s}" % ", ".join("%s: 0" % port for port in RESETS),
+        "reset_cycles: 3",
+    ] if args.reset else [
         "mode: replace",
-    ] + ([] if args.golden else [
+    ]) + ([] if args.golden else [
         "golden_x: free",
         "coarse_cells: true",
     ]) + [
