@@ -2,6 +2,8 @@
 # d1_proofs.mk  Equivalence proofs of the D1 stepping
 # ----------------------------------------------------------------
 D1_RUN           ?= build/$(TOP)_d1
+# The proofs keep 4 threads whatever THREADS make is given, so that a run
+# repeats
 D1_PROOF_THREADS := 4
 D1_PATCHED_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(D1_DESIGN))
 D1_SYNTH         := $(D1_RUN)/synth/$(TOP).v
@@ -28,7 +30,7 @@ d1_role = $$(awk -F, '{ sub(/\r$$/, "") } $$1 == "$(1)" && $$2 == "$(2)" && $$6 
         d1-equiv-chain d1-equiv-chain-bad
 
 d1-equiv-masked d1-equiv-masked-bad d1-equiv-final d1-equiv-final-bad d1-equiv-d0-direct d1-equiv-synth \
-d1-equiv-synth-bad d1-equiv-held d1-equiv-held-bad d1-equiv-cone d1-equiv-cone-bad d1-equiv-d0 d1-equiv-d0-bad: THREADS := $(D1_PROOF_THREADS)
+d1-equiv-synth-bad d1-equiv-held d1-equiv-held-bad d1-equiv-cone d1-equiv-cone-bad d1-equiv-d0 d1-equiv-d0-bad: override THREADS := $(D1_PROOF_THREADS)
 
 # ================================================================
 # D1's RTL against B1's, with the changed read bits masked
@@ -230,6 +232,13 @@ D1_EQUIV_D0_BAD := $(D1_RUN)/equiv_d0_bad
 # in the synthesized patched RTL
 d1_d0_fault = --pin 'u_csr.xrdata[4]$$_DFFE_PP_/D' --to 'u_csr.xrdata[3]*/D'
 
+# In the final netlist against the placed one, a planted fault ends with
+# no answer from any power-up, since the search then pairs too few
+# registers (989 clock-gate copies without partner). The link must not
+# pass it, and from the two resets it must find the difference. The
+# final link's fault drives the port rop_done_status[6] from status bit 5.
+d1_d0_final_fault = --pin '_076632_/A' --to 'u_cmd.done_status[5]*/QN'
+
 d1_d0_placed = rm -rf $(1) && mkdir -p $(1)/in && \
     $(SYNTH_REFERENCE) -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(B1_RTL_FILES) > $(1)/reference.log 2>&1 && \
     $(EQUIV_PREPARE) --netlist $(2) --stages $(D0_RUN)/synth/stages --folder $(1)
@@ -251,9 +260,14 @@ d1-equiv-d0-bad: b1-rtl
 	python3 tests/cases/d1_proof_rewire.py $(D0_RUN)/place/$(TOP).v $(D1_EQUIV_D0_BAD)/placed_bad.v $(d1_d0_fault)
 	$(call d1_d0_placed,$(D1_EQUIV_D0_BAD)/placed,$(D1_EQUIV_D0_BAD)/placed_bad.v)
 	@$(call d1_must_differ,$(D1_EQUIV_D0_BAD)/placed,equiv)
-	python3 tests/cases/d1_proof_rewire.py $(D0_FINAL_NETLIST) $(D1_EQUIV_D0_BAD)/final_bad.v $(d1_d0_fault)
+	python3 tests/cases/d1_proof_rewire.py $(D0_FINAL_NETLIST) $(D1_EQUIV_D0_BAD)/final_bad.v $(d1_d0_final_fault)
 	$(call d1_d0_final,$(D1_EQUIV_D0_BAD)/final,$(D1_EQUIV_D0_BAD)/final_bad.v)
-	@$(call d1_must_differ,$(D1_EQUIV_D0_BAD)/final,equiv)
+	@log=$$(realpath $(D1_EQUIV_D0_BAD)/final)/equiv.log; rc=0; \
+	($(call d1_equiv_check,$(D1_EQUIV_D0_BAD)/final)) > $$log 2>&1 || rc=$$?; \
+	if test $$rc = 0; then echo "d1-equiv-d0-bad: the final link passed the planted fault"; exit 1; fi; \
+	echo "d1-equiv-d0-bad: the final link does not pass the planted fault (exit $$rc)"
+	$(call d1_d0_final,$(D1_EQUIV_D0_BAD)/final_reset,$(D1_EQUIV_D0_BAD)/final_bad.v) --reset
+	@$(call d1_must_differ,$(D1_EQUIV_D0_BAD)/final_reset,equiv)
 
 d1-equiv-chain: d1-equiv-masked d1-equiv-synth d1-equiv-held d1-equiv-cone d1-equiv-d0
 
