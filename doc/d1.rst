@@ -268,7 +268,9 @@ Three proofs cover the change.
   read-data bits 0, 1 and 4, against the same cones of the synthesized
   RTL; and D0's released links. Each link finds its planted wrong
   connection (``d1-equiv-chain-bad``), the flag's set term taken from
-  ``rop_done_valid`` among them.
+  ``rop_done_valid`` among them. D0's link from the final netlist to the
+  placed one gives no answer on its planted fault from any power-up, so
+  it does not pass it, and finds it once both resets are named.
 
 8 Verification
 ==============
