@@ -128,6 +128,13 @@ mutants), ``d1-mutants`` (14 of 14 caught) and ``d1-equiv-chain`` with
 (``d1-equiv-final``) ends with no answer after 950 s, as D0's does, and is
 not among the checks.
 
+A whole ``make d1-own-checks`` after run 35 (2,062 s) passed every target
+up to ``d1-equiv-d0-bad``, where the planted fault of D0's final link,
+found once before, ended with no answer (exit 2). That link's bad case now
+plants a fault at the port ``rop_done_status[6]`` and asks that the link
+not pass it and that the same link with both resets named find it: exit 2
+and exit 1 (13 s). The layout and its sign-off are not affected.
+
 The sign-off's mutants passed at the bars (26 of 30, 14 of 20 in control),
 with ten survivors in the register block, none in D1's change. Six lie in
 the crossing's settle logic after a core reset, which no stimulus reaches
