@@ -148,7 +148,8 @@ several times.
 
 ``HOME= sh .ci/run`` on a clean clone of ``dd6c086`` (the tree of
 ``d588791``, whose message alone differs) passed in 1,434 s beside the
-sign-off of run 35. D1 adds its model test, ``d1-bench`` (twelve runs,
+sign-off of run 35, and on a clean clone of ``86b2a2f`` alone in 1,046 s.
+D1 adds its model test, ``d1-bench`` (twelve runs,
 coverage and the sign-off's mutants, about five minutes at ``-j 4``), the
 masked RTL proof and one of its planted changes. The planted mutants of the
 change (``make d1-mutants``, about ten minutes) and the other two planted
