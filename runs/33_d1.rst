@@ -133,7 +133,8 @@ up to ``d1-equiv-d0-bad``, where the planted fault of D0's final link,
 found once before, ended with no answer (exit 2). That link's bad case now
 plants a fault at the port ``rop_done_status[6]`` and asks that the link
 not pass it and that the same link with both resets named find it: exit 2
-and exit 1 (13 s). The layout and its sign-off are not affected.
+and exit 1 (13 s). The layout and its sign-off are not affected. The
+whole ``make d1-own-checks`` then passed at ``86b2a2f`` in 2,311 s.
 
 The sign-off's mutants passed at the bars (26 of 30, 14 of 20 in control),
 with ten survivors in the register block, none in D1's change. Six lie in
