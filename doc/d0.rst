@@ -266,7 +266,8 @@ floorplan check measured 60.9% at placement, and the placed and final
 netlists were proved equal to the patched RTL in a chain (``make d0-equiv``
 and ``d0-equiv-final``). ``ci-d0`` ran within the whole CI's 1,305 s on a
 clean clone of ``d49cca4``, while a sign-off loaded the machine. The
-release run 32 rebuilt D0's final DEF byte for byte from a clean clone of
-``27982b4`` and signed it off again with the release bars. Every
+release runs 32 and 36 rebuilt D0's final DEF byte for byte from clean
+clones of ``27982b4`` and ``8f0ddc2`` and signed it off again with the
+release bars. Every
 figure that involves a macro rests on its typical-only view and is an
 estimate.

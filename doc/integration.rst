@@ -110,15 +110,16 @@ descriptor bit order.
 
 The views of each level are built from its final layout by ``make
 handoff`` into ``build/handoff/a0/``, ``build/handoff/b0/``,
-``build/handoff/b1/``, ``build/handoff/fast/`` and ``build/handoff/d0/``
-and are never committed (``make handoff-a0`` builds A0 alone). Each
+``build/handoff/b1/``, ``build/handoff/fast/``, ``build/handoff/d0/`` and
+``build/handoff/d1/`` and are never committed (``make handoff-a0`` builds A0 alone). Each
 corner's timing model and parasitics are written in a router session of
-their own, so that no view carries another corner's delays. Release 1.4
+their own, so that no view carries another corner's delays. Release 1.5
 is A0 as signed off in run 17 (commit ``7b50940``), B0 as signed off in
 run 18 (commit ``0e1be4f``), the fast grade as signed off in run 22
-(commit ``ef5dc13``), B1 as signed off in run 27 (commit ``71d3027``) and
-D0 as signed off in run 31 (commit ``d49cca4``), all five rebuilt byte for
-byte and signed off again by the release run 32 (commit ``27982b4``), so
+(commit ``ef5dc13``), B1 as signed off in run 27 (commit ``71d3027``), D0
+as signed off in run 31 (commit ``d49cca4``) and D1 as signed off in run
+35 (commit ``d588791``), all six rebuilt byte for byte and signed off
+again by the release run 36 (commit ``8f0ddc2``), so
 ``make handoff`` gives the released views. The files are listed below.
 
 =================== ====================================================
@@ -134,17 +135,20 @@ Parasitics          ``ymir_hzb_ss.spef``, ``ymir_hzb_tt.spef``, ``ymir_hzb_ff.sp
 Constraints         ``ymir_hzb_func.sdc``, ``ymir_hzb_shift.sdc``
 South pin order     ``pins/south_l2.csv``
 North pin order     ``pins/north_rop.csv``
-Spare-cell map      ``spare_map.csv`` (D0 only)
+Spare-cell map      ``spare_map.csv`` (D0; D1's marks the taken spares)
+Change list         ``changes.csv`` (D1 only, section 14)
+Changed masks       ``masks.csv`` (D1 only, section 14)
 Sign-off reports    ``reports/timing.rpt``, ``reports/ir.rpt``,
                     ``reports/power.rpt``
 =================== ====================================================
 
 The sign-off reports are written from the level's whole sign-off run
 (``build/signoff/ymir_hzb``, ``build/signoff/ymir_hzb_b0``,
-``build/signoff/ymir_hzb_b1``, ``build/signoff/ymir_hzb_fast`` and
-``build/signoff/ymir_hzb_d0``, or the folder that ``HANDOFF_A0_SIGNOFF``,
-``HANDOFF_B0_SIGNOFF``, ``HANDOFF_B1_SIGNOFF``, ``HANDOFF_FAST_SIGNOFF`` or
-``HANDOFF_D0_SIGNOFF`` names), and make refuses a folder that holds no whole run that passed. The
+``build/signoff/ymir_hzb_b1``, ``build/signoff/ymir_hzb_fast``,
+``build/signoff/ymir_hzb_d0`` and ``build/signoff/ymir_hzb_d1``, or the
+folder that ``HANDOFF_A0_SIGNOFF``, ``HANDOFF_B0_SIGNOFF``,
+``HANDOFF_B1_SIGNOFF``, ``HANDOFF_FAST_SIGNOFF``, ``HANDOFF_D0_SIGNOFF`` or
+``HANDOFF_D1_SIGNOFF`` names), and make refuses a folder that holds no whole run that passed. The
 timing report lists setup, hold and the other timing checks by mode and
 corner, with port skew and clock-pin slew. The IR-drop report gives the
 worst drop of each rail. The power report gives the workload power with

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------
-.. release_notes.rst  Releases 1.0 to 1.4 of Ymir-HZB
+.. release_notes.rst  Releases 1.0 to 1.5 of Ymir-HZB
 .. ----------------------------------------------------------------
 
 ======================
@@ -13,7 +13,8 @@ the clock tree design. A0 is the first layout. B0 re-signs A0's layout at
 The fast grade ``ymir_hzb_fast`` runs A0's RTL with ``fast/rtl.patch`` at
 1.25 GHz, and B1 adds overlap rejection to B0's layout as a functional ECO.
 D0 lays B1's design out anew, with spare cells, in a shorter strip of
-396.0 x 86.4 um. The RTL of A0 and B0 is frozen at ``d7350f1``.
+396.0 x 86.4 um, and D1 is a metal-only stepping of D0 on its spare
+cells. The RTL of A0 and B0 is frozen at ``d7350f1``.
 
 Every figure is at SS (0.63 V, 100 C) with 5% OCV unless marked, and every
 figure that involves a macro rests on its typical-only view and is an
@@ -600,8 +601,11 @@ other than ``b1-formal-chain`` and the fast grade's unfinished sign-off,
 which run 32 closed. The metal-only stepping D1 that D0's spares serve
 has not been built, so no spare cell has been used in a fix.
 
-6 Release 1.5 in preparation: the D1 stepping
-=============================================
+6 Release 1.5: the D1 stepping
+==============================
+
+6.1 Delivered
+-------------
 
 D1 (``ymir_hzb_d1``) is the first stepping of D0 with frozen base layers
 (D1 stepping specification). It changes V1 to M4 on 18 of D0's spare cells
@@ -610,21 +614,70 @@ rejection flag and ID reads 0x485A4202. D1 starts from D0's released
 layout, whose digests are committed, and its change list, changed masks and
 marked spare-cell map go into the hand-off. The design review's section 8
 lists the faults that the reviews of the plan and of the specification
-found.
+found. ``make signoff`` now signs off all six levels, and ``make handoff``
+builds D1's views beside the other five.
+
+6.2 Sign-off runs
+-----------------
 
 D1 was signed off in run 35 (commit ``d588791``), after run 33 had found a
 missing read qualifier in the bit-4 term and run 34 a goal set one net
-short (run record, D1 runs 33 to 35). The table below lists the whole
-sign-off runs.
+short (run record, D1 runs 33 to 35). The release run 36 built every level
+from a clean clone of ``8f0ddc2`` beside the project's folder, all six
+final DEFs byte for byte as before, and signed all six off with the
+release bars, two levels side by side at ``-j 7``; ``make handoff`` then
+ran in the same clone (run record, release 1.5). The table below lists
+the whole sign-off runs.
 
 ===== ============ ========= ================================================ ================ ==================
 Run   Level        Commit    Command                                          Final DEF        Verdict
 ===== ============ ========= ================================================ ================ ==================
 34    D1           e83acfd   ``signoff run ... ymir_hzb_d1.toml --record``     ``0393ff33...``  SIGNOFF FAIL, goal
 35    D1           d588791   ``signoff run ... ymir_hzb_d1.toml --record``     ``0393ff33...``  SIGNOFF PASS, 30
+36    A0           8f0ddc2   ``make signoff-a0 SIGNOFF_FLAGS=--release``      ``5f5ad3c2...``  SIGNOFF PASS, 30
+36    B1           8f0ddc2   ``make signoff-b1 SIGNOFF_FLAGS=--release``      ``747fd0ee...``  SIGNOFF PASS, 31
+36    B0           8f0ddc2   ``make signoff-b0 SIGNOFF_FLAGS=--release``      ``43e72bac...``  SIGNOFF PASS, 31
+36    D0           8f0ddc2   ``make signoff-d0 SIGNOFF_FLAGS=--release``      ``2cde9110...``  SIGNOFF PASS, 30
+36    fast grade   8f0ddc2   ``make signoff-fast SIGNOFF_FLAGS=--release``    ``0e0d87c1...``  SIGNOFF PASS, 30
+36    D1           8f0ddc2   ``make signoff-d1 SIGNOFF_FLAGS=--release``      ``0393ff33...``  SIGNOFF PASS, 31
 ===== ============ ========= ================================================ ================ ==================
 
-Release 1.5 is one ``make signoff SIGNOFF_FLAGS=--release`` of all six
-levels in a clean clone of the release commit, then ``make handoff`` in the
-same clone. It has not been run.
+6.3 Figures
+-----------
 
+The table below gives D1's figures from run 35 beside D0's from run 31.
+The other levels' figures are those of sections 4.3 and 5.3, and run 36
+found every level's equal in its record check.
+
+================================ ========================== ==========================
+Figure                           D0, run 31                 D1, run 35
+================================ ========================== ==========================
+Setup slack, every corner        +59.7 ps at SS             +59.7 ps at SS
+Hold slack, 10 ps uncertainty    +7.1 ps at FF              +7.1 ps at FF
+Worst data-net transition        88.9 ps (limit 110 ps)     88.9 ps (limit 110 ps)
+Port register skew               13.0 ps (limit 44.4 ps)    13.0 ps (limit 44.4 ps)
+Static IR drop                   VDD 1.46%, VSS 1.44%       VDD 1.46%, VSS 1.44%
+Power at SS in the workload      81.33 mW                   81.33 mW
+Cells, synthesis                 64,531                     64,624 (D1's patched RTL)
+Spare cells taken                --                         18 (4 flops, 14 gates)
+Cells added, removed, resized,   --                         0, 0, 0, 0
+moved
+Nets rerouted                    --                         32 (goal at most 32)
+Masks changed                    --                         V1, M2, V2, M3, V3, M4
+Router markers, DRC, LVS         0, pass, pass              0, pass, pass
+Equivalence, scan enable at 0    two links                  three links (make d1-equiv-chain)
+Plane / raw tiles per kcycle     993 / 250                  993 / 250
+================================ ========================== ==========================
+
+6.4 Open at release
+-------------------
+
+``clock-insertion``, ``reset-race`` and ``early/ymir_hzb_b1:exceptions:paths``
+stay open as in release 1.4, with the items of section 5.4 other than the
+unbuilt stepping, which D1 is. D1 adds three: the direct proof of D1's
+final netlist against its RTL gives no answer, as D0's does, and a chain
+of links stands in; the sign-off's frozen check reads a V1 via as a shape
+on M1, so D1's reconnected nets are excepted by name and ``make d1-masks``
+holds M1 as merged geometry; and ten mutants of D1's draw in the register
+block survive, none in D1's change (run record, D1 runs 33 to 35,
+section 4).

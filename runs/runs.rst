@@ -449,3 +449,63 @@ this folder.
      - 0
      - 0 cells added, 18 spares taken
      - 60.9%
+   * - 36 (A0)
+     - ``8f0ddc2``, clean clone
+     - release 1.5 sign-off of A0 (same layout as run 7)
+     - +64.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 79,891 placed
+     - 46.2%
+   * - 36 (B1)
+     - ``8f0ddc2``, clean clone
+     - release 1.5 sign-off of B1 (same layout as run 26)
+     - +39.1
+     - 0
+     - +3.7 (10 ps)
+     - 0
+     - 0
+     - 80,584 placed
+     - 48.7%
+   * - 36 (B0)
+     - ``8f0ddc2``, clean clone
+     - release 1.5 sign-off of B0 (same layout as run 8)
+     - +64.4
+     - 0
+     - +3.7 (10 ps)
+     - 0
+     - 0
+     - 414 cells added
+     - 46.2%
+   * - 36 (D0)
+     - ``8f0ddc2``, clean clone
+     - release 1.5 sign-off of D0 (same layout as run 31)
+     - +59.7
+     - 0
+     - +7.1 (10 ps)
+     - 0
+     - 0
+     - 80,474 placed
+     - 60.9%
+   * - 36 (fast)
+     - ``8f0ddc2``, clean clone
+     - release 1.5 sign-off of the fast grade (same layout as run 22)
+     - +40.3
+     - 0
+     - +6.5 (10 ps)
+     - 0
+     - 0
+     - 91,279 placed
+     - 48.3%
+   * - 36 (D1)
+     - ``8f0ddc2``, clean clone
+     - release 1.5 sign-off of D1 (same layout as runs 34 and 35)
+     - +59.7
+     - 0
+     - +7.1 (10 ps)
+     - --
+     - 0
+     - 0 cells added, 18 spares taken
+     - 60.9%
