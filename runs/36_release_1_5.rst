@@ -69,5 +69,13 @@ same clone from these sign-off folders (14 min, 00:26 to 00:40): database,
 GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF, one SDC a mode, pin
 orders and the timing, IR-drop and power reports, and for D1 its change
 list, changed masks and the spare-cell map with the taken spares marked.
-The clone's working tree was unchanged after the run. CI ran afterwards on
-a clean clone of the commit that records this run.
+The clone's working tree was unchanged after the run.
+
+CI (``sh .ci/run`` with an empty home folder) then ran alone on a clean
+clone of ``996456d``, the commit that records this run, and passed in
+1,516 s, against 1,046 s at ``86b2a2f``; the four early sign-offs took
+137 to 351 s each of it. In that CI the early sign-off on B1's
+synthesized netlist, run again with sign-off 1.6d, still finds no path
+for the two scan false paths, so the pending row
+``early/ymir_hzb_b1:exceptions:paths`` stays open with its ``tool:``
+reason; its other checks pass.
