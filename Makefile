@@ -379,7 +379,7 @@ ci: model-test ci-bench ci-flow
 # ================================================================
 # The project's own checks of A0 and the pin orders that the sign-off's
 # rebuilt check compares with the committed copies
-own-checks: final check-floorplan port-skew scan-shift four-state pin-order-a0
+own-checks: final check-floorplan port-skew scan-shift four-state flavors flavors-bad pin-order-a0
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -391,8 +391,8 @@ signoff-a0: own-checks
 
 # B0 from A0's final layout, with its own checks on the B0 netlist
 signoff-b0: b0 b0-check b0-equiv-chain b0-equiv-chain-bad b0-generated pin-order-b0
-	+$(MAKE) --no-print-directory scan-shift four-state SCAN_NETLIST=$(B0_NETLIST) STATE_NETLIST=$(B0_NETLIST) \
-	    CHECK_DIR=$(B0_RUN)/checks
+	+$(MAKE) --no-print-directory scan-shift four-state flavors flavors-bad SCAN_NETLIST=$(B0_NETLIST) \
+	    STATE_NETLIST=$(B0_NETLIST) FLAVOR_DEF=$(B0_DEF) CHECK_DIR=$(B0_RUN)/checks
 	signoff run signoff/$(TOP)_b0.toml --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS_WHOLE) $(SIGNOFF_FLAGS) \
 	    -D design=$(DESIGN_JSON) -D run=$(RUN) -D run_b0=$(B0_RUN)
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# checks.mk  Scan shift and four-state reset simulations
+# checks.mk  Scan shift, four-state and SLVT share checks
 # ----------------------------------------------------------------
 CHECK_DIR     ?= $(RUN)/checks
 CHECK_THREADS := 4
@@ -82,3 +82,24 @@ four-state-bad:
 	    echo "four-state-bad: the check passed an RTL copy with a reset removed"; exit 1; fi
 	@grep 'four-state' $(CHECK_DIR)/four_state_bad/rtl.log
 	@python3 tests/cases/bad_reset.py --expect $(CHECK_DIR)/four_state_bad/rtl.log
+
+# ================================================================
+# SLVT share of a final layout
+# ================================================================
+FLAVOR_DEF ?= $(FINAL_DEF)
+
+.PHONY: flavors flavors-bad
+
+flavors: $(FLAVOR_DEF)
+	@mkdir -p $(CHECK_DIR)
+	python3 flow/check_flavors.py --def $(FLAVOR_DEF) | tee $(CHECK_DIR)/flavors.rpt
+
+# A copy one cell over the share must fail
+flavors-bad: $(FLAVOR_DEF)
+	@mkdir -p $(CHECK_DIR)/flavors_bad
+	python3 tests/cases/bad_flavors.py $(FLAVOR_DEF) $(CHECK_DIR)/flavors_bad/bad.def
+	@if python3 flow/check_flavors.py --def $(CHECK_DIR)/flavors_bad/bad.def > $(CHECK_DIR)/flavors_bad/bad.log 2>&1; then \
+	    echo "flavors-bad: the check passed a layout over the SLVT share"; exit 1; fi
+	@cat $(CHECK_DIR)/flavors_bad/bad.log
+	python3 tests/cases/bad_flavors.py --expect $(CHECK_DIR)/flavors_bad/bad.log
+	@rm $(CHECK_DIR)/flavors_bad/bad.def

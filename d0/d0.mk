@@ -22,7 +22,7 @@ D0_VARS := RUN=$(D0_RUN) DESIGN_JSON=$(B1_DESIGN) SIGNOFF_CONFIG=$(D0_CONFIG) \
 
 D0_TARGETS := synth floorplan place cts route final equiv equiv-final early check-floorplan check-floorplan-bad \
               check-flow-bad port-skew port-skew-bad clock-split eco-slew-bad power-estimate power-breakdown \
-              scan-shift four-state ci-flow clean
+              scan-shift four-state flavors flavors-bad ci-flow clean
 
 .PHONY: $(addprefix d0-,$(D0_TARGETS))
 
@@ -83,10 +83,11 @@ pin-order: pin-order-d0
 # ================================================================
 # Sign-off
 # ================================================================
-# D0's own checks: floorplan and spares, clock tree, scan, four-state,
+# D0's own checks: floorplan and spares, clock tree, scan, four-state, SLVT share,
 # the equivalence chain from the patched RTL to the final netlist, pin
 # orders, the spare-cell map and the hold-buffer share
-d0-own-checks: d0-final d0-check-floorplan d0-port-skew d0-scan-shift d0-four-state d0-equiv d0-equiv-final \
+d0-own-checks: d0-final d0-check-floorplan d0-port-skew d0-scan-shift d0-four-state d0-flavors d0-flavors-bad d0-equiv \
+               d0-equiv-final \
                pin-order-d0 d0-spare-map d0-spare-map-bad d0-hold-share b1-tb
 
 signoff-d0: d0-own-checks

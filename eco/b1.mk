@@ -214,13 +214,13 @@ pin-order: pin-order-b1
 
 # B1's own checks: the cones' and the layout's changes, the proofs of
 # section 5 of the B1 plan with their bad inputs, scan shift and
-# four-state on the final netlist, pin orders and generated files. The
+# four-state on the final netlist, the SLVT share, pin orders and generated files. The
 # bench copy is built here too, since the sign-off runs the bench.
 b1-own-checks: b1-rtl b1-tb b1 b1-changes b1-check b1-equiv-chain b1-equiv-b0-bad b1-equiv-term-bad b1-formal b1-formal-bad \
                b1-formal-chain2 b1-formal-chain2-bad \
                b1-equiv-tied b1-equiv-tied-bad b1-equiv-free b1-equiv-free-bad b1-generated pin-order-b1
-	+$(MAKE) --no-print-directory scan-shift four-state SCAN_NETLIST=$(B1_NETLIST) STATE_NETLIST=$(B1_NETLIST) \
-	    CHECK_DIR=$(B1_RUN)/checks DESIGN_JSON=$(B1_DESIGN)
+	+$(MAKE) --no-print-directory scan-shift four-state flavors flavors-bad SCAN_NETLIST=$(B1_NETLIST) \
+	    STATE_NETLIST=$(B1_NETLIST) FLAVOR_DEF=$(B1_DEF) CHECK_DIR=$(B1_RUN)/checks DESIGN_JSON=$(B1_DESIGN)
 
 # Hold-buffer share and frozen registers and macros, against B0's DEF
 b1-check: $(B1_DB)

@@ -171,11 +171,11 @@ d1-spare-map: $(D1_DB)
 # The chains keep D0's orders, so the scan shift reads D0's chain report
 D1_CHECK_DIR := $(D1_RUN)/checks
 
-.PHONY: d1-scan-shift d1-four-state d1-port-skew d1-hold-share pin-order-d1 handoff-d1 d1-own-checks signoff-d1
+.PHONY: d1-scan-shift d1-four-state d1-flavors d1-flavors-bad d1-port-skew d1-hold-share pin-order-d1 handoff-d1 d1-own-checks signoff-d1
 
-d1-scan-shift d1-four-state: d1-%: $(D1_DB) d1-rtl
-	+$(MAKE) --no-print-directory $* SCAN_NETLIST=$(D1_NETLIST) STATE_NETLIST=$(D1_NETLIST) CHECK_DIR=$(D1_CHECK_DIR) \
-	    SCAN_REPORT=$(D0_RUN)/place/reports/scan_chains.rpt DESIGN_JSON=$(D1_DESIGN)
+d1-scan-shift d1-four-state d1-flavors d1-flavors-bad: d1-%: $(D1_DB) d1-rtl
+	+$(MAKE) --no-print-directory $* SCAN_NETLIST=$(D1_NETLIST) STATE_NETLIST=$(D1_NETLIST) FLAVOR_DEF=$(D1_DEF) \
+	    CHECK_DIR=$(D1_CHECK_DIR) SCAN_REPORT=$(D0_RUN)/place/reports/scan_chains.rpt DESIGN_JSON=$(D1_DESIGN)
 
 # D1 has no tree stage of its own, so the port registers and the mean are
 # read on the final layout's extracted wires, against D0's budget
@@ -209,9 +209,10 @@ pin-order: pin-order-d1
 # Sign-off
 # ================================================================
 # D1's own checks: the released base, the masks with their bad inputs,
-# the spare map, scan shift, four-state, port skew, hold share, pin
+# the spare map, scan shift, four-state, SLVT share, port skew, hold share, pin
 # orders, the proofs and the bench copy, which the sign-off runs
-d1-own-checks: d1-base d1-base-bad d1 d1-eco-bad d1-masks d1-masks-bad d1-spare-map d1-scan-shift d1-four-state d1-port-skew \
+d1-own-checks: d1-base d1-base-bad d1 d1-eco-bad d1-masks d1-masks-bad d1-spare-map d1-scan-shift d1-four-state d1-flavors \
+               d1-flavors-bad d1-port-skew \
                d1-hold-share pin-order-d1 d1-tb d1-synth d1-picture d1-mutants d1-equiv-chain d1-equiv-chain-bad
 
 signoff-d1: d1-own-checks

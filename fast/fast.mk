@@ -54,7 +54,7 @@ FAST_VARS := RUN=$(FAST_RUN) DESIGN_JSON=$(FAST_DESIGN) SIGNOFF_CONFIG=$(FAST_CO
 
 FAST_TARGETS := synth floorplan place cts route final equiv equiv-final early check-floorplan check-floorplan-bad \
                 check-flow-bad port-skew port-skew-bad clock-split eco-slew-bad power-estimate power-breakdown \
-                power-breakdown-bad scan-shift four-state ci-bench ci-flow clean
+                power-breakdown-bad scan-shift four-state flavors flavors-bad ci-bench ci-flow clean
 
 .PHONY: $(addprefix fast-,$(FAST_TARGETS))
 
@@ -91,10 +91,10 @@ fast-hold-share: fast-final
 # ================================================================
 # Sign-off
 # ================================================================
-# The grade's own checks: floorplan, clock tree, scan, four-state, the
+# The grade's own checks: floorplan, clock tree, scan, four-state, SLVT share, the
 # equivalence chain from the RTL to the final netlist, pin orders,
 # generated files and the hold-buffer share
-fast-own-checks: fast-final fast-check-floorplan fast-port-skew fast-scan-shift fast-four-state \
+fast-own-checks: fast-final fast-check-floorplan fast-port-skew fast-scan-shift fast-four-state fast-flavors fast-flavors-bad \
                  fast-equiv fast-equiv-final pin-order-fast fast-generated fast-constraints-bad fast-hold-share
 
 signoff-fast: fast-own-checks

@@ -503,7 +503,7 @@ def check_flavors(design, faults):
              if not master.startswith("fakeram") and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
     slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
     share = slvt / len(cells)
-    line = "SLVT %d of %d cells (%.1f%%), at most %.0f%%" % (slvt, len(cells), 100 * share, 100 * SLVT_SHARE)
+    line = "SLVT %d of %d cells (%.2f%%), at most %.0f%%" % (slvt, len(cells), 100 * share, 100 * SLVT_SHARE)
     if share > SLVT_SHARE:
         faults.append(line)
     return line
