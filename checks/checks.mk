@@ -94,12 +94,17 @@ flavors: $(FLAVOR_DEF)
 	@mkdir -p $(CHECK_DIR)
 	python3 flow/check_flavors.py --def $(FLAVOR_DEF) | tee $(CHECK_DIR)/flavors.rpt
 
-# A copy one cell over the share must fail
+# A copy one cell over each share must fail
+FLAVOR_FAULTS := cells fill
+
 flavors-bad: $(FLAVOR_DEF)
 	@mkdir -p $(CHECK_DIR)/flavors_bad
-	python3 tests/cases/bad_flavors.py $(FLAVOR_DEF) $(CHECK_DIR)/flavors_bad/bad.def
-	@if python3 flow/check_flavors.py --def $(CHECK_DIR)/flavors_bad/bad.def > $(CHECK_DIR)/flavors_bad/bad.log 2>&1; then \
-	    echo "flavors-bad: the check passed a layout over the SLVT share"; exit 1; fi
-	@cat $(CHECK_DIR)/flavors_bad/bad.log
-	python3 tests/cases/bad_flavors.py --expect $(CHECK_DIR)/flavors_bad/bad.log
-	@rm $(CHECK_DIR)/flavors_bad/bad.def
+	@for fault in $(FLAVOR_FAULTS); do \
+	    bad=$(CHECK_DIR)/flavors_bad/$$fault; \
+	    python3 tests/cases/bad_flavors.py $$fault $(FLAVOR_DEF) $$bad.def; \
+	    if python3 flow/check_flavors.py --def $$bad.def > $$bad.log 2>&1; then \
+	        echo "flavors-bad: the check passed a layout over the SLVT share ($$fault)"; exit 1; fi; \
+	    cat $$bad.log; \
+	    python3 tests/cases/bad_flavors.py --expect $$fault $$bad.log; \
+	    rm $$bad.def; \
+	done

@@ -20,7 +20,7 @@ import check_b0  # noqa: E402
 import check_floorplan  # noqa: E402
 
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-NOT_COUNTED = re.compile(r"^(fakeram|TAPCELL|FILLER|DECAP)")
+NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def main():
@@ -34,16 +34,17 @@ def main():
         print("check_flavors.py: cannot read the layout: %s" % error)
         sys.exit(2)
 
-    # Flavour of every counted cell
+    # Flavour of every cell, and of those that the share counts
     counts = {"R": 0, "L": 0, "SL": 0}
+    physical = {"R": 0, "L": 0, "SL": 0}
     for name, (master, _) in sorted(cells.items()):
-        if NOT_COUNTED.match(master):
+        if master.startswith("fakeram"):
             continue
         match = FLAVOR.search(master)
         if not match:
             print("check_flavors.py: cell %s has master %s of no known flavour" % (name, master))
             sys.exit(2)
-        counts[match.group(1)] += 1
+        (physical if NOT_COUNTED.match(master) else counts)[match.group(1)] += 1
     if not sum(counts.values()):
         print("check_flavors.py: %s holds no standard cells" % args.def_file)
         sys.exit(2)
@@ -55,6 +56,16 @@ def main():
     line = check_floorplan.check_flavors(design, faults)
     print("check_flavors.py: %s: RVT %d, LVT %d, SLVT %d cells" % (args.def_file, counts["R"], counts["L"], counts["SL"]))
     print("check_flavors.py: %s" % line)
+
+    # Taps, fill and decap are left out of the count, as at placement.
+    # SLVT decap leaks too, so the share with them counted has the same limit.
+    slvt = counts["SL"] + physical["SL"]
+    total = sum(counts.values()) + sum(physical.values())
+    line = "with taps, fill and decap: SLVT %d of %d cells (%.2f%%), at most %.0f%%" % (
+        slvt, total, 100.0 * slvt / total, 100 * check_floorplan.SLVT_SHARE)
+    print("check_flavors.py: %s" % line)
+    if slvt > check_floorplan.SLVT_SHARE * total:
+        faults.append(line)
     for fault in faults:
         print("check_flavors.py: FAULT %s" % fault)
     if faults:
