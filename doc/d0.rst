@@ -237,7 +237,9 @@ Target       D0                                                                 
 ============ ============================================================================ ====================
 Limits       B0's: 888.8 ps clock, 10 ps hold and 27 ps setup uncertainty, 110 ps         ``signoff-d0``
              data-net transition, A0's port budgets, IR drop 3% per rail, M1 to M7,
-             SLVT at most 25% of cells, at most 100,000 cells
+             at most 100,000 cells
+SLVT         at most 25% of cells on the final layout, without and with taps, fill and    ``d0-flavors``, ``d0-flavors-bad``
+             decap (0.74% and 0.69% in run 37)
 Outline      die at most 34,360 um2, 86.4 um high, utilization 60% within 3 points        sign-off goal, ``d0-check-floorplan``
 Pins         A0's sides and order along each edge, pin orders for both neighbours         ``d0-check-floorplan``, sign-off rebuilt check
 Spare cells  0.75% to 1.5% of placed cells, each kind in each cluster, gates tied and     ``d0-check-floorplan``, ``d0-check-floorplan-bad``,

@@ -438,11 +438,11 @@ held its figures to ``runs/signoff.csv``.
      - sign-off size and placement
    * - SLVT share
      - at most 25% of cells
-     - 0.97% (clock buffers only)
-     - same
-     - same (772 clock buffers)
-     - 0.96% (clock buffers only)
-     - final netlist; 0% at placement (``make check-floorplan``)
+     - 0.97% (772 clock buffers)
+     - 0.96% (772)
+     - 0.96% (772)
+     - 0.96% (876)
+     - final layout, ``make flavors`` in run 37
    * - Routing overflow entering detailed routing
      - none
      - 0 edges short of tracks (3 over the adjusted capacity, all with free tracks)
@@ -584,6 +584,7 @@ Power at SS in the workload      81.33 mW
 Die area                         34,218 um2 (limit 34,360 um2)
 Utilization                      60.9% at placement (check), 63.9% final (sign-off)
 Cells, synthesis / placed        64,531 / 88,200
+SLVT share, final (run 37)       0.74% (657 clock buffers)
 Spare cells                      928 in 42 clusters, farthest cell 21.5 um from one
 Hold buffers                     3.01% of the cell area
 Overflow before detailed route   0 edges short of tracks (1 over the adjusted capacity)
@@ -659,6 +660,7 @@ Port register skew               13.0 ps (limit 44.4 ps)    13.0 ps (limit 44.4 
 Static IR drop                   VDD 1.46%, VSS 1.44%       VDD 1.46%, VSS 1.44%
 Power at SS in the workload      81.33 mW                   81.33 mW
 Cells, synthesis                 64,531                     64,624 (D1's patched RTL)
+SLVT share, final (run 37)       0.74%                      0.74%
 Spare cells taken                --                         18 (4 flops, 14 gates)
 Cells added, removed, resized,   --                         0, 0, 0, 0
 moved

@@ -287,6 +287,9 @@ Check                        Content
                              untied spare input or a spare flop off its chain;
                              ``d0-spare-map-bad`` plants the first two
 ``d0-hold-share``            hold buffers under 8% of the cell area
+``d0-flavors``               SLVT at most 25% of the final layout's cells, without
+                             and with taps, fill and decap; ``d0-flavors-bad``
+                             plants one cell over each share
 ============================ =======================================================
 
 A spare flop takes D from its cluster's tie net, so with ``scan_en`` at 0
@@ -328,6 +331,7 @@ Check                        Content
 ``d1-port-skew``             port registers and mean on the extracted final layout
 ``d1-spare-map``             the spare-cell map with the 18 taken spares marked
 ``d1-hold-share``            hold buffers under 8% of the cell area
+``d1-flavors``               SLVT share of D1's final layout, as ``d0-flavors``
 ============================ =======================================================
 
 The sign-off's mutants of D1 are drawn in the register block and the

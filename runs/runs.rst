@@ -509,3 +509,13 @@ this folder.
      - 0
      - 0 cells added, 18 spares taken
      - 60.9%
+   * - 37
+     - ``6fc13b3``
+     - final layouts of all six levels (same as run 36), SLVT share 0.74% to 0.97%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 79,891 to 91,279
+     - --
