@@ -50,12 +50,15 @@ only the metadata range inside the pyramid.
 2.2 Largest buildable surface
 -----------------------------
 
-A0 and B0 accept every surface up to 4096 x 4096 tiles, whose depth range
-is all 2^32 bytes. Under B1 a pyramid must lie outside the depth range,
-so a surface can be built only where 16384 NB + OFF(7) <= 2^32, with its
-depth range at the bottom of the address space, its pyramid right after
-it and its metadata anywhere below 2^32. The table below gives the limit
-at full width, where the tallest buildable surface is 4096 x 3928 tiles.
+A0, B0 and the fast grade accept descriptors up to 4096 x 4096 tiles,
+whose depth range is all 2^32 bytes, but their result is undefined when a
+pyramid overlaps its own depth range (interface specification, section 6),
+and B1 rejects such a descriptor. A surface can therefore be built on any
+level only where 16384 NB + OFF(7) <= 2^32, with its depth range at
+the bottom of the address space, its pyramid right after it and its
+metadata anywhere below 2^32. No larger surface may be sent to A0, B0 or
+the fast grade. The table below gives the limit at full width, where the
+tallest buildable surface is 4096 x 3928 tiles.
 
 =================================== ============ ================== =========
 Surface (tiles)                     NB           16384 NB + OFF(7)  B1

@@ -253,9 +253,10 @@ ring_clk    FF      167 ps         183 to 212 ps -0.3 to +2.2 ps
 9 Port budgets
 ==============
 
-Each budget below is the part of the core or ring clock period that the
-block takes at its pins, counted from the mean clock arrival at its
-registers, in every corner. The neighbour keeps the rest of the period.
+Each budget below is the neighbour's part of the core or ring clock period
+at the block's pins. It is set as the input and output delay of the ports,
+counted from the mean clock arrival at the block's registers, in every
+corner. The block keeps the rest of the period.
 
 =================================== ======= ============ =============
 Ports                               Mode    Input        Output
@@ -328,8 +329,11 @@ Self-overlapping command    rejected: status bit 6, bits 5 and 4 at 0, no
                             B0: undefined, must not be sent)
 Touching ranges             accepted, as are depth and metadata ranges
                             that overlap each other
-Largest surface             16384 NB + OFF(7) at most 2^32: at full width
-                            4096 x 3928 tiles (A0 and B0: 4096 x 4096)
+Largest surface             16384 NB + OFF(7) at most 2^32, at full width
+                            4096 x 3928 tiles, and a larger one is rejected
+                            (A0, B0 and the fast grade accept descriptors
+                            up to 4096 x 4096 tiles, but must be sent no
+                            larger surface than B1 builds)
 Status encoding             unchanged; bit 6 does not tell an overlap from
                             a range that ends above 2^32
 Views                       ``make handoff-b1`` into ``build/handoff/b1/``

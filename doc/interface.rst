@@ -36,7 +36,12 @@ Port           Dir   Width Function
 
 The ROP link carries build commands in and completions out. Both directions
 are valid/ready handshakes, and a transfer takes place in each cycle in which
-valid and ready are both high.
+valid and ready are both high. In both directions a valid, once high, stays
+high with its payload until the transfer.
+
+A queue entry is freed only when its completion is taken on ``rop_done``, so
+with two commands queued ``rop_cmd_ready`` stays low until a completion is
+taken. ``rop_done_ready`` must therefore not wait for ``rop_cmd_ready``.
 
 =================== ===== ===== ==============================================
 Port                Dir   Width Function
@@ -187,9 +192,40 @@ request, ERROR as the result and HOP and the reserved bits at 0. The response
 data is the read data, or 0 for a write or an error. A node passes every
 response packet on unchanged.
 
-An access fails, with ERROR set, when its address is not in the register map
-or when the core domain is in reset at any time while the access is in
-progress. A failed write changes no register, and a failed read returns 0.
+The ``ring_clk`` cycles of an access are numbered from the cycle in which its
+request header is at ``ring_in`` (cycle 0), so its data word is at ``ring_in``
+in cycle 1. In ``func`` the response header is at ``ring_out`` in cycle 8 and
+the response data in cycle 9, seven cycles after the request's data word,
+whatever the phase of ``core_clk``. An access that fails on a core reset can
+be answered earlier, with its header at ``ring_out`` in cycle 4 at the
+soonest.
+
+An access fails, with ERROR set, when its address is not in the register map,
+and then changes no register.
+
+The ring side sees ``core_rst_n`` through a two-flop synchronizer that
+samples it at the end of every ``ring_clk`` cycle. An access fails when
+``core_rst_n`` is low at the end of any of its cycles 0 to 5. It therefore
+also fails when ``core_rst_n`` rises after the end of cycle 0, even when the
+core domain has left reset before the request would reach it. An access is
+answered OK when ``core_rst_n`` falls after the end of cycle 5, less than two
+cycles before the response header. The core has then performed the access
+before the reset, so a read returns the value from before the reset, and a
+write has taken effect before the reset clears the register. Whatever the
+response, the reset leaves every register at its reset value. The reset
+reaches the synchronizer through a path of up to one ``core_clk`` period, so
+a reset edge within one ``core_clk`` period of the end of cycle 0 or of cycle
+5 can count on either side of it.
+
+A ring reset ends the access on the ring side. No response is sent when
+``ring_rst_n`` falls before the response header has reached ``ring_out``, and
+a reset that falls in cycle 8 cuts the response after its header. The core
+performs a request that it sees before it sees the ring reset, so the access
+may or may not have been performed. The ring side raises its request to the
+core at the end of cycle 3. The access has not been performed when
+``ring_rst_n`` falls one ``core_clk`` period or more before that edge, and has
+been performed when it falls two ``core_clk`` periods or more after it. In
+between, either can happen, depending on the phase of ``core_clk``.
 
 5 Registers
 ===========
@@ -215,13 +251,26 @@ Address Name         Access Content
 0x024   CONTROL      WO     D1 only: bit 0 also clears STATUS bit 4
 ======= ============ ====== ==================================================
 
-The counters wrap at 2^32. STATUS bit 0 is high while a command's tiles are
-being walked or are in the pipeline, bit 1 while any accepted command has not
-completed on ``rop_done``, and bits 3:2 give the number of accepted commands
-that have not completed (0 to 2). A tile that hits a line with its error flag
-counts in TILES only. A tile whose depth read fails counts in its class.
-COMMANDS and ERRORS count a command when its completion is accepted on
-``rop_done``.
+A write to a read-only register (ID, STATUS and the six counters) is answered
+OK and changes nothing. STATUS bits that are not listed read 0 (bits 31:4,
+and bits 31:5 on D1), and a write to CONTROL ignores bits 31:1.
+
+STATUS bit 0 is high from the end of a command's descriptor check until the
+command's last line has been handed to the write path. It therefore stays
+high while lines wait for a full write path, but does not wait for the write
+responses. Bit 1 is high while any accepted command has not completed on
+``rop_done``, and bits 3:2 give the number of accepted commands that have not
+completed (0 to 2).
+
+The counters wrap at 2^32. COMMANDS and ERRORS count a command when its
+completion is accepted on ``rop_done``. TILES and the three class counters
+count a tile when its class is passed to the fetch unit (lookup stage S4,
+plan, section 5.2). A tile that hits a line with its error flag counts in
+TILES only, and a tile whose depth read fails counts in its class. For a
+completion accepted or a class passed in ``core_clk`` cycle t, the counter
+steps at the edge that ends cycle t + 3 and reads the new value from cycle
+t + 4. TILES and the class counter of a tile step at the same edge, so a
+clear never separates them.
 
 D1 only: STATUS bit 4 is set when a completion with status bit 6 is
 accepted on ``rop_done`` and stays set until a CONTROL write with bit 0 or a
@@ -250,19 +299,21 @@ Two commands on one surface          The second command starts its walk only whe
                                      reads may pass the first command's writes still
                                      waiting on B, so the ROP must not send a command
                                      that reads what the previous one writes.
-A command that writes what it reads  In A0 and B0 its depth or metadata reads may pass
-                                     its own pyramid writes still waiting on B, so its
-                                     result is undefined and the ROP must not send it.
-                                     B1 rejects it (section 2).
+A command that writes what it reads  In A0, B0 and the fast grade its depth or metadata
+                                     reads may pass its own pyramid writes still waiting
+                                     on B, so its result is undefined and the ROP must
+                                     not send it. B1 rejects it (section 2).
 Overlapping commands and errors      Each of the two command slots keeps its own error
                                      bits, and every read and write carries its slot.
 Counter clear and increment          Clear wins; the increment of that cycle is lost.
 Clear and rejection flag (D1)        The flag follows ERRORS: a rejection whose count
                                      a clear wins over is lost from both.
-Register access in core reset        ERROR response, no register changed.
+Register access in core reset        ERROR, or OK for an access that the core performed
+                                     before the reset, as section 4 gives.
 Register access in ring reset        The ring node ignores ``ring_in`` and holds
-                                     ``ring_out_valid`` low. An access in the crossing is
-                                     abandoned on both sides and no response is sent.
+                                     ``ring_out_valid`` low. An access in progress gets no
+                                     response and may or may not have been performed
+                                     (section 4).
 Descriptor at the reset edge         A transfer in the cycle in which ``core_rst_n``
                                      falls may or may not be taken; the ROP link's far
                                      side is reset together with the block, so neither
@@ -280,9 +331,8 @@ low. ``ring_rst_n`` resets the ring node and the ring side of the register
 crossing. While it is asserted ``ring_out_valid`` is low and ``ring_in_valid``
 is ignored.
 
-A reset of one domain alone leaves the other domain working. The core
-completes a pending crossing access as if the ring had withdrawn it, and the
-ring answers an access that meets a core reset with ERROR.
+A reset of one domain alone leaves the other domain working. A register
+access in progress at either reset has the outcomes of section 4.
 
 Each reset must be held low for at least 16 ns while both clocks run, which
 is four ``ring_clk`` cycles in ``func`` (plan, section 3.3). The first

@@ -169,18 +169,30 @@ The block writes each 64-byte line of a level once, as a single-beat burst
 bytes of every present node and disable absent nodes and node places beyond
 the level's last node. Lines are written in each level's order, and a line is
 written as soon as its last node place is filled or, at the end of the
-command, when it is the level's last line. The order of writes between levels
-is free. Every node place of the pyramid is written exactly once, with its
-strobes, during one command.
+command, when it is the level's last line. Every node place of the pyramid is
+written exactly once, with its strobes, during one command.
+
+While no earlier line waits for the write path, ``axi_awvalid`` of a level-0
+line rises 20 ``core_clk`` cycles after the edge that takes the last depth
+beat of the line's last tile on R (22 for a two-plane tile). When that tile
+makes no read, it rises 23 cycles after the cycle in which the tile's class
+is passed to the fetch unit, provided that no tile ahead of it still waits
+in the tile queue. The delay of lines of higher levels is free, as is the
+order of writes between levels.
 
 2.8 Commands
 ------------
 
 A command runs as follows.
 
-1. The descriptor is accepted into a queue of two entries and checked. A
-   rejected descriptor completes with status bit 6 at once, in order after
-   any command ahead of it.
+1. The descriptor is accepted into a queue of two entries and checked in 16
+   ``core_clk`` cycles. The check starts at the second edge after the
+   acceptance, or at the edge after the check or walk ahead of it ends,
+   whichever is later. A walk ends when STATUS bit 0 falls. A rejected
+   descriptor completes with status bit 6, in order after any command ahead
+   of it. Its ``rop_done_valid`` rises at the edge after its check ends at
+   the earliest, which at an idle block is the 19th edge after the edge
+   that accepted it.
 2. The command's walk starts when the previous command has handed all its
    lines to the write path. At its start all tag valid bits are cleared,
    because the ROP rewrites metadata between depth passes.
@@ -269,9 +281,16 @@ the lengths are 40 ns (four edges at 10 ns).
 With the sizes of 2.2, a descriptor is rejected when
 DEPTH * 4096 + 16384 NB > 2^32, META * 64 + 64 ceil(NB / 2) > 2^32 or
 PYR * 4096 + OFF(7) > 2^32. A range that ends exactly at 2^32 is accepted.
-The largest surface, 4096 x 4096 tiles, has NB = 262144 and a depth range of
-exactly 2^32 bytes. The B1 stepping also rejects overlapping ranges
-(interface specification, section 2), and builds no surface this large.
+
+A0, B0 and the fast grade accept descriptors up to 4096 x 4096 tiles
+(NB = 262144). The depth range of that surface is all 2^32 bytes, so every
+pyramid of it lies inside its depth range, and the command writes what it
+reads, with an undefined result (interface specification, section 6). The
+largest surface that may be sent to these levels is therefore the one that
+B1 builds, where 16384 NB + OFF(7) is at most 2^32, which at full width is
+4096 x 3928 tiles (B1 stepping plan, section 2.2). B1 rejects every larger
+one, since it also rejects overlapping ranges (interface specification,
+section 2).
 
 5 Units and pipeline
 ====================
