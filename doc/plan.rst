@@ -525,8 +525,10 @@ and a tap whose tree comes out early gets a delay buffer ahead of it. Below
 each tap the tree builder grows a tree over clusters of up to 28 registers
 within 18 um. Each clock gate is copied down to the leaves, one copy (ICGx5)
 for at most 24 registers, so that the gated branches are balanced with the
-free ones. The trunk and tree buffers are SLVT, the only SLVT cells of the
-design. The macros' clock pins hang on the register tree, not on a tree of
+free ones. The trunk and tree buffers are SLVT, the only SLVT logic cells
+of the design, and the final stage's fill and decap are of every flavour.
+``make flavors`` holds the final layout's SLVT share to 25% of the cells.
+The macros' clock pins hang on the register tree, not on a tree of
 their own, and the ring clock has a small tree of its own near the west
 edge.
 
