@@ -325,8 +325,8 @@ what B1 changes for the ROP and its driver.
 Item                        B1
 =========================== ===============================================
 Self-overlapping command    rejected: status bit 6, bits 5 and 4 at 0, no
-                            access, counted in COMMANDS and ERRORS (A0 and
-                            B0: undefined, must not be sent)
+                            access, counted in COMMANDS and ERRORS (A0, B0
+                            and the fast grade: undefined, must not be sent)
 Touching ranges             accepted, as are depth and metadata ranges
                             that overlap each other
 Largest surface             16384 NB + OFF(7) at most 2^32, at full width
