@@ -22,12 +22,13 @@ runs it on each level's final layout inside that level's own checks, so
 plants one cell over 25% in each of the two counts and expects each
 refused.
 
-Run 37 ran on commit ``6fc13b3`` in the project's checkout. ``make final
-b0 b1 fast d0 d1`` first built all six levels from RTL to GDS (14 min 51 s
-at eight threads), and every final DEF came out byte for byte as released
+Run 37 ran in the project's checkout. ``make final b0 b1 fast d0 d1``
+first built all six levels from RTL to GDS at commit ``d913147``, whose
+flow equals that of ``6fc13b3`` (14 min 51 s at eight threads), and every
+final DEF came out byte for byte as released
 (A0 ``5f5ad3c2``, B0 ``43e72bac``, B1 ``747fd0ee``, fast grade
 ``0e0d87c1``, D0 ``2cde9110``, D1 ``0393ff33``). The flavour check and its
-bad inputs then ran on each level (70 s in all): ``make flavors
+bad inputs then ran on each level at ``6fc13b3`` (70 s in all): ``make flavors
 flavors-bad`` for A0, the same targets with B0's and B1's final DEF and
 check folder as their own-check recipes pass them, and ``make
 fast-flavors fast-flavors-bad``, ``d0-flavors d0-flavors-bad`` and
@@ -76,3 +77,9 @@ sign-offs stand, and the new targets' place in ``make signoff-a0``,
 ``signoff-d1`` was seen with ``make -n`` only. CI keeps the placement
 check and does not build a final layout, so it does not run
 ``flavors``.
+
+CI (``sh .ci/run`` with an empty home folder) passed on clean clones of
+``eea9574`` in 765 s and of ``6598c8b`` in 736 s. In both, the early
+sign-off on B1's synthesized netlist, with sign-off 1.6d, still finds no
+path for the two scan false paths, so the pending row
+``early/ymir_hzb_b1:exceptions:paths`` stays open.
