@@ -172,12 +172,39 @@ written as soon as its last node place is filled or, at the end of the
 command, when it is the level's last line. Every node place of the pyramid is
 written exactly once, with its strobes, during one command.
 
-While no earlier line waits for the write path, ``axi_awvalid`` of a level-0
-line rises 20 ``core_clk`` cycles after the edge that takes the last depth
-beat of the line's last tile on R (22 for a two-plane tile). When that tile
-makes no read, it rises 23 cycles after the cycle in which the tile's class
-is passed to the fetch unit, provided that no tile ahead of it still waits
-in the tile queue. The delay of lines of higher levels is free, as is the
+While no line waits for the write path, ``axi_awvalid`` of a level-0 line
+rises 19 ``core_clk`` cycles after the edge at which the line's last tile
+leaves the head of the tile queue (section 5.3). A tile reaches the head at
+the third edge after the end of its cycle S4 (section 5.2), or at the edge at
+which the tile ahead of it leaves, whichever is later. It leaves the head as
+the table below gives.
+
+=============================== ==================================================
+Tile                            Leaves the head at the end of
+=============================== ==================================================
+Clear, absent or error-flagged  its first cycle at the head
+One plane or raw                the first cycle in which it is at the head and its
+                                depth beat (a raw tile's fourth) is offered to the
+                                fetch unit
+Two planes                      the cycle after that, because the one evaluator
+                                lane takes plane A in a cycle of its own
+=============================== ==================================================
+
+A depth beat taken on R is offered to the fetch unit in the next cycle, unless
+earlier beats still wait in the AXI4 port's two-entry read beat queue.
+Metadata beats wait there because the cache takes at most one fill in three
+cycles, and depth beats wait until the head takes them. So with no beat ahead
+of it and its tile at the head, a level-0 line rises 20 cycles after the edge
+that takes the last beat of its last tile on R, or 21 when that tile has two
+planes. A line whose last tile makes no read and reaches the head at once
+rises 23 cycles after the end of that tile's cycle S4.
+
+The write combiner hands one line at a time to the write path, lower levels
+first, and two hand-offs are at least two cycles apart. A level-0 line that
+fills in the cycle after another level's hand-off therefore waits one cycle,
+and a line waits as long as the AXI4 port does not accept the line before it.
+A wait also delays the leaves behind the line, until cycles without a new
+leaf let them catch up. The delay of lines of higher levels is free, as is the
 order of writes between levels.
 
 2.8 Commands
