@@ -200,12 +200,28 @@ planes. A line whose last tile makes no read and reaches the head at once
 rises 23 cycles after the end of that tile's cycle S4.
 
 The write combiner hands one line at a time to the write path, lower levels
-first, and two hand-offs are at least two cycles apart. A level-0 line that
-fills in the cycle after another level's hand-off therefore waits one cycle,
-and a line waits as long as the AXI4 port does not accept the line before it.
-A wait also delays the leaves behind the line, until cycles without a new
-leaf let them catch up. The delay of lines of higher levels is free, as is the
-order of writes between levels.
+first, and two hand-offs are at least two cycles apart. At every level,
+``axi_awvalid`` of a line rises at the second edge after the edge that fills
+its last node place, or later by the line's wait. A level-0 line that fills in
+the cycle after another level's hand-off therefore waits one cycle. A line can
+also wait while an earlier line has not been accepted on AW or W, and while 32
+writes await their response.
+
+A waiting line holds up the merger once nodes of its level back up behind it.
+When the merger holds leaves long enough for the fetch unit's output credits
+to run out, the head of the tile queue stops. A depth beat that the head takes
+late also holds the beats behind it in the read beat queue, so a metadata fill
+among them leaves late, and through the three-cycle fill spacing so can later
+fills and the depth beats behind those. A line can therefore be late after the
+leaves before it have caught up. A level-0 line's ``axi_awvalid`` rises later
+than the rules above give, for the same S4 cycles and the same edges on R, by
+at most the sum of the waits of the lines of its command, of every level, that
+filled before it rose, its own included. While the AXI4 port accepts every
+write at once, a line of a higher level waits only behind other hand-offs, and
+its wait ends before the next node of its level is formed. Only the waits of
+level-0 lines then count, so a level-0 line rises where the rules give as long
+as no level-0 line of its command, itself included, has waited. The delay of
+lines of higher levels is free, as is the order of writes between levels.
 
 2.8 Commands
 ------------
