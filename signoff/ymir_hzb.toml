@@ -38,6 +38,14 @@ model = ["tb/macros/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
+# Second bench: outstanding counts on the AXI4 port, and a core reset in
+# every cycle from a command's acceptance to its first metadata fill
+
+[[extra_bench]]
+top      = "ymir_hzb_port_tb"
+files    = ["tests/ymir_hzb_port_tb.sv"]
+plusargs = ["+test=outstanding", "+test=reset_walk"]
+
 # Scan, added by the layout flow
 
 [[inserted]]
