@@ -372,14 +372,14 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT) \
 	    -j $(SIGNOFF_JOBS) -D design=$(DESIGN_JSON) -D run=$(RUN)
 
-ci: model-test ci-bench ci-flow
+ci: model-test ci-bench ci-flow port-rules port-rules-bad
 
 # ================================================================
 # Full rebuild and sign-off
 # ================================================================
 # The project's own checks of A0 and the pin orders that the sign-off's
 # rebuilt check compares with the committed copies
-own-checks: final check-floorplan port-skew scan-shift four-state flavors flavors-bad pin-order-a0
+own-checks: final check-floorplan port-skew scan-shift four-state port-rules port-rules-bad flavors flavors-bad pin-order-a0
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# checks.mk  Scan shift, four-state and SLVT share checks
+# checks.mk  Scan shift, four-state, port rules and SLVT share checks
 # ----------------------------------------------------------------
 CHECK_DIR     ?= $(RUN)/checks
 CHECK_THREADS := 4
@@ -11,7 +11,7 @@ STATE_NETLIST ?= $(FINAL_NETLIST)
 CELL_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 MACRO_MODELS := $(wildcard $(foreach m,$(MACROS),tb/macros/$(m).v))
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad port-rules port-rules-bad
 
 # The kit models only the RVT cells. Every flavour has the same function,
 # so the copy of the netlist takes the RVT cell for each LVT and SLVT one.
@@ -82,6 +82,47 @@ four-state-bad:
 	    echo "four-state-bad: the check passed an RTL copy with a reset removed"; exit 1; fi
 	@grep 'four-state' $(CHECK_DIR)/four_state_bad/rtl.log
 	@python3 tests/cases/bad_reset.py --expect $(CHECK_DIR)/four_state_bad/rtl.log
+
+# ================================================================
+# Port rules of the RTL: outstanding counts, core reset at walk start
+# ================================================================
+PORT_BENCH := tests/ymir_hzb_port_tb.sv
+PORT_RUNS  := outstanding reset_walk
+PORT_DIR   := build/port_rules
+
+# $(call port_run,RTL_FILES,RUN,LOG)
+port_run = timeout $(CHECK_TIMEOUT) $(call SIMULATE_FOUR_STATE,ymir_hzb_port_tb,$(CHECK_THREADS),, \
+    $(1) $(MACRO_MODELS) $(CELL_MODELS) $(PORT_BENCH)) +test=$(2) > $(3) 2>&1
+
+# A run passes when it exits 0 and its last line is BENCH PASS
+port_passed = test "$$(tail -n 1 $(1))" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(1)
+
+port-rules:
+	@$(models_present)
+	@mkdir -p $(PORT_DIR)
+	@for run in $(PORT_RUNS); do \
+	    log=$(PORT_DIR)/$$run.log; \
+	    $(call port_run,$(RTL_FILES),$$run,$$log) || { tail -n 5 $$log; echo "port-rules: $$run FAIL"; exit 1; }; \
+	    $(call port_passed,$$log) || { tail -n 5 $$log; echo "port-rules: $$run FAIL"; exit 1; }; \
+	    grep -E '^(outstanding|walk start|core reset|run )' $$log; \
+	    echo "port-rules: $$run PASS"; \
+	done
+
+# Each planted fault, in an RTL copy, must fail its run with its own report
+# $(call port_fault,PATCH,RUN,REPORT)
+port_fault = folder=$(PORT_DIR)/bad/$(1); rm -rf $$folder $$folder.log && mkdir -p $$folder && cp -r rtl $$folder/ && \
+    patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $$folder < tests/cases/$(1).patch \
+        || { echo "port-rules-bad: $(1) does not apply"; exit 1; }; \
+    if $(call port_run,$(addprefix $$folder/,$(RTL_FILES)),$(2),$$folder.log) && $(call port_passed,$$folder.log); then \
+        echo "port-rules-bad: $(2) passed the fault $(1)"; exit 1; fi; \
+    grep -m 1 'BENCH FAIL' $$folder.log; \
+    grep -q 'BENCH FAIL.*$(3)' $$folder.log || { echo "port-rules-bad: $(1) failed without '$(3)'"; exit 1; }; \
+    echo "port-rules-bad: $(2) refused $(1)"
+
+port-rules-bad:
+	@$(models_present)
+	@$(call port_fault,fault_pf_ahead,outstanding,9 metadata fills on ID 1 outstanding)
+	@$(call port_fault,fault_walk_start,reset_walk,after the reset arvalid 1)
 
 # ================================================================
 # SLVT share of a final layout
