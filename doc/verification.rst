@@ -54,6 +54,31 @@ to its last level-0 line write. Hit latency cannot be seen at the ports, so
 the bench bounds the time from a command's first fill beat to its first depth
 read at 14 cycles instead (measured 11).
 
+A second bench, ``ymir_hzb_port_tb`` (``tests/ymir_hzb_port_tb.sv``),
+checks two rules at the ports that the locked bench does not measure. Its
+own L2 slave answers each ID in order after a fixed latency, and no data
+is checked. Its runs are given in the table below.
+
+================ ==============================================================
+Run              Content
+================ ==============================================================
+``outstanding``  One 96 x 56-tile command (42 metadata lines) with reads
+                 answered after 600 cycles on ID 0 and 200 on ID 1, and B
+                 after 400. No cycle may hold more than 512 depth reads, 8
+                 fills or 32 writes outstanding (integration notes, section
+                 3.2), and each count must reach its limit.
+``reset_walk``   A core reset in each cycle from a command's acceptance to
+                 eight cycles after its first fill appears on AR (cycles 0
+                 to 28). Each reset is followed by 500 cycles without a
+                 request or a completion. A last command must complete and
+                 fill from its own metadata base first.
+================ ==============================================================
+
+A0's sign-off takes this bench for coverage and mutants as well, though a
+release counts the locked bench alone. ``make port-rules`` runs it in the
+simulator on the RTL, and ``make port-rules-bad`` on the two planted faults
+of section 2.
+
 2 Coverage and mutants
 ======================
 
@@ -139,6 +164,35 @@ With these tests a rerun of the same draw catches 28 of 30 mutants, one set
 aside, and 20 of 20 in control logic, so only the two equivalent mutants
 survive. The ``counters`` run takes about 5 s of the bench's 8.3 s of
 simulation, and it alone sets the largest cycle count of a run (277,153).
+
+Two one-line faults outside these draws pass every run of the locked bench,
+as the sign-off's bench check on a patched copy of the RTL showed for each.
+The second bench catches both, and ``make port-rules-bad`` plants each from
+``tests/cases`` and requires its run to fail with its own report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Fault
+     - Outcome
+   * - ``hzb_walker`` count of prefetched lines reset to all ones instead
+       of zero (``fault_pf_ahead.patch``)
+     - The prefetch then runs nine lines ahead, so nine fills are
+       outstanding on ID 1 at the start of every walk. The locked bench
+       counts outstanding reads but holds them to no limit. ``outstanding``
+       fails at cycle 61 with nine fills.
+   * - ``hzb_cmd`` walk-start pulse without reset
+       (``fault_walk_start.patch``)
+     - A core reset then keeps the pulse as it finds it. A reset in the one
+       cycle after a walk starts, or a pulse that starts high at power-up,
+       makes the walker start that walk again after the reset with no
+       command. ``reset_walk`` fails at the reset 18 cycles after
+       acceptance, with a fill request on AR from the aborted command's
+       metadata base.
+
+With the second bench the default draw catches the same 26 of 30 and 19
+of 20, with the same survivors (sign-off mutant run at ``503d2de``).
 
 3 Fast grade
 ============
